@@ -1,0 +1,186 @@
+=====================
+Fusion blender ports
+=====================
+
+The block has three streaming ports on the core clock ``clk``, an AHB-Lite
+slave on the fabric clock ``hclk``, and the scan pins. Every input is captured
+in a register and every output leaves a register, and no combinational path
+runs from an input to an output. The arithmetic behind the data is in
+``plan.rst``.
+
+Ports
+=====
+
+==================  ===  =====  =====  =====================================================
+port                dir  width  clock  meaning
+==================  ===  =====  =====  =====================================================
+``clk``             in   1             core clock, 120 MHz
+``rst_n``           in   1      async  core reset, active low, released through a synchronizer
+``fetch_req_valid`` out  1      clk    burst request valid
+``fetch_req_ready`` in   1      clk    frame store takes the request
+``fetch_req_addr``  out  32     clk    byte address of an 8-beat burst, 8-byte aligned
+``fetch_rsp_valid`` in   1      clk    response beat valid
+``fetch_rsp_ready`` out  1      clk    block takes the beat
+``fetch_rsp_data``  in   64     clk    four 16-bit IR pixels, lowest address in bits 15:0
+``sv_valid``        in   1      clk    SV pixel valid
+``sv_ready``        out  1      clk    block takes the SV pixel
+``sv_data``         in   16     clk    SV luminance, processing order, halo columns included
+``out_valid``       out  1      clk    fused pixel valid
+``out_ready``       in   1      clk    sink takes the pixel
+``out_data``        out  16     clk    fused luminance, strip order, owned columns only
+``hclk``            in   1             AHB clock, 66 MHz
+``hresetn``         in   1      hclk   AHB reset, active low, released on an ``hclk`` edge
+``hsel``            in   1      hclk   slave select
+``haddr``           in   12     hclk   byte address in the 4 KB window
+``htrans``          in   2      hclk   transfer type
+``hwrite``          in   1      hclk   write transfer
+``hsize``           in   3      hclk   transfer size
+``hwdata``          in   32     hclk   write data
+``hready``          in   1      hclk   previous transfer done
+``hreadyout``       out  1      hclk   always 1: every transfer takes no wait state
+``hrdata``          out  32     hclk   read data
+``hresp``           out  1      hclk   always 0 (OKAY)
+``scan_en``         in   1             scan shift enable, 0 in functional mode
+``test_mode``       in   1             test mode, 0 in functional mode
+``scan_in``         in   8             scan chain inputs
+``scan_out``        out  8             scan chain outputs, low in functional mode
+==================  ===  =====  =====  =====================================================
+
+Streaming handshakes
+====================
+
+A transfer takes place on a rising ``clk`` edge at which both valid and ready
+are high. A valid, once high, stays high with its data unchanged until the
+transfer. Ready may rise and fall freely. The block keeps these rules on its
+own outputs and does not depend on the sender's ready-before-valid order.
+
+Frame store
+-----------
+
+Each request asks for eight 64-bit beats from ``fetch_req_addr`` upwards. The
+frame store answers requests in order, beat by beat, with any latency and any
+pauses. The block has at most four requests outstanding and always has room
+for their beats, so ``fetch_rsp_ready`` is high whenever the core is out of
+reset. Beat ``n`` of a response carries the pixels at byte addresses
+``A + 8n``, ``A + 8n + 2``, ``A + 8n + 4`` and ``A + 8n + 6`` in bits 15:0,
+31:16, 47:32 and 63:48. The block reads only bits 13:0 of each pixel.
+
+The block may request bytes past the end of a source row or of the frame,
+within the last burst that overlaps the row. Such bytes are read and not used.
+
+SV input and fused output
+-------------------------
+
+The SV source delivers, for every frame, one 16-bit pixel for each processed
+pixel in processing order (``plan.rst``, frame geometry). The fused output
+gives one 16-bit pixel for each owned pixel in the same order. ``sv_ready`` and
+``out_valid`` fall when the delay FIFO, the ring or the sink holds the
+pipeline. A sink that holds ``out_ready`` low for any time only delays the
+frame. The results do not depend on the timing at any port.
+
+Resources shared in the core
+============================
+
+========================================  ==========================================================
+case                                      outcome
+========================================  ==========================================================
+bank read and ring refill                 never at one address in one cycle: a slot is refilled
+                                          only when no coordinate can still read it (the testbench
+                                          asserts this on every bank)
+statistics write and filter read          the statistics memory takes the write first and the
+                                          filter waits a cycle
+weight read-modify-write of two blocks    done one after the other, each reading the word that the
+in one word                               previous wrote
+filter finishes row ``r + 1`` while blend  the filter holds the new row until blend has taken row
+still mixes row ``r``                     ``r``'s last pixel
+delay FIFO full                           ``sv_ready`` falls and warp issue waits
+========================================  ==========================================================
+
+AHB-Lite slave
+==============
+
+The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are
+high at an ``hclk`` edge (NONSEQ or SEQ; IDLE and BUSY are ignored). It
+answers every transfer with no wait state and OKAY. Only 32-bit accesses
+(``hsize`` = 2) to word-aligned addresses write a register. A narrower write
+has no effect, and a read of any size returns the whole word. Reads of an
+unmapped address return 0 and writes to one are ignored. The read data of an
+address phase is taken from the registers at the end of that phase, so a read
+directly after a write to the same register returns the new value.
+
+The first transfer after ``hresetn`` rises is taken, in the first ``hclk``
+cycle.
+
+Registers
+---------
+
+=======  ===============  ======  ==========  ======================================================
+offset   name             access  reset       fields
+=======  ===============  ======  ==========  ======================================================
+0x000    ``CTRL``         W       0           bit 0 ``COMMIT``: write 1 to commit the live set;
+                                              reads 0
+0x004    ``STATUS``       R/W1C   0           bit 0 ``CORE_RESET``, bit 1 ``BUSY``, bit 2
+                                              ``COPY_PENDING``, bit 3 ``SIZE_ERROR`` (W1C), bit 4
+                                              ``COMMIT_LOST`` (W1C), bit 5 ``WEIGHTS_VALID``
+0x00C    ``FRAME_COUNT``  RW      0           bits 15:0, frames to run after the set is taken
+0x010    ``OUT_SIZE``     RW      0           bits 10:0 width ``W``, bits 26:16 height ``H``
+0x014    ``SRC_SIZE``     RW      0           bits 10:0 width ``SW``, bits 26:16 height ``SH``
+0x018    ``SRC_BASE``     RW      0           bits 31:3 byte address of source pixel (0, 0);
+                                              bits 2:0 read 0
+0x01C    ``SRC_STRIDE``   RW      0           bits 15:3 bytes a source row; bits 2:0 read 0
+0x020    ``H0``           RW      0x00010000  homography, Q15.16
+0x024    ``H1``           RW      0
+0x028    ``H2``           RW      0
+0x02C    ``H3``           RW      0
+0x030    ``H4``           RW      0x00010000
+0x034    ``H5``           RW      0
+0x038    ``H6``           RW      0           homography, Q1.30
+0x03C    ``H7``           RW      0
+0x040    ``H8``           RW      0x40000000
+0x044    ``BORDER``       RW      0           bits 13:0, IR value outside the source frame
+0x048    ``FILTER``       RW      0x00001008  bits 4:0 ``DAMP`` (16 and above mean 16), bits 15:8
+                                              ``EPS``
+=======  ===============  ======  ==========  ======================================================
+
+Unused bits read 0. The live registers are those from ``FRAME_COUNT`` to
+``FILTER``.
+
+Status
+------
+
+``CORE_RESET`` is 1 while the core is in reset. ``BUSY`` is 1 from a commit's
+copy until the core has run the set's frames, and while the core runs frames.
+``COPY_PENDING`` is 1 from a copy until the core's acknowledge is seen.
+``WEIGHTS_VALID`` shows the core's weights-valid flag. The core-side bits pass
+through two-flop synchronizers, so they lag the core by up to three ``hclk``
+cycles.
+
+A frame is legal when ``W`` and ``H`` are multiples of 16, ``16 <= W <= 1280``,
+``16 <= H <= 1024``, ``1 <= SW`` and ``1 <= SH``. A commit of an illegal frame
+sets ``SIZE_ERROR`` and starts nothing. A commit while ``COPY_PENDING`` is set
+or the handshake has not closed sets ``COMMIT_LOST`` and is otherwise ignored.
+
+Requests that meet
+==================
+
+=============================================  ==========================================================
+case                                           outcome
+=============================================  ==========================================================
+AHB write to a live register during a copy     the write reaches the live register only. The holding
+                                               set keeps the copied values, and the core gets them.
+commit while a frame runs                      the set is copied at once and taken by the core when
+                                               the running frame is done. It replaces the frames left
+                                               of the old set. ``COPY_PENDING`` stays set until then.
+commit while ``COPY_PENDING``                  refused, ``COMMIT_LOST`` set
+commit of an oversized frame                   refused, ``SIZE_ERROR`` set, no frame started
+write and commit in consecutive transfers      the commit copies the value just written
+``hresetn`` during a copy                      the copy is dropped. The core keeps its shadow set or
+                                               has already taken the whole new one.
+``rst_n`` during a copy                        the request stays pending and the core takes the whole
+                                               set after its reset ends
+first transfer after ``hresetn`` rises         taken normally
+first transfer after ``rst_n`` rises           AHB is unaffected. The core takes a pending set on the
+                                               fourth ``clk`` edge after the release at the earliest.
+SV pixel or response beat in the first cycle   not taken: ``sv_ready`` and ``fetch_rsp_ready`` stay low
+after ``rst_n`` rises                          until the core's synchronized reset ends, two edges later
+=============================================  ==========================================================

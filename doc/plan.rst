@@ -1,0 +1,411 @@
+=====================================
+Fusion blender: design specification
+=====================================
+
+The fusion blender warps the infrared (IR) frame onto the synthetic-vision (SV)
+frame of the head-up display, weighs the two images block by block by local
+contrast, and mixes them per pixel. It processes the frame in vertical strips,
+one pixel a cycle on a 120 MHz core clock, and is configured over AHB-Lite on a
+66 MHz fabric clock. The function is that of the sky130 part. On IHP SG13G2 the
+same RTL is used, with memories, clock gates and synchronizers behind per-kit
+wrappers.
+
+This document is the specification. The port-level behaviour and the register
+map are in ``interface.rst``, integration in ``integration.rst``, and the
+review of this plan in ``design_review.rst``. The bit-exact reference model
+(``model/fusion_model.py``) follows this document, and where the two disagree
+this document stands.
+
+Frame geometry
+==============
+
+A frame is ``W`` x ``H`` output pixels, both multiples of 16, with
+16 <= ``W`` <= 1280 and 16 <= ``H`` <= 1024. It is divided into blocks of
+16 x 16 pixels, ``WB = W/16`` block columns and ``HB = H/16`` block rows, at
+most 80 x 64 = 5120 blocks. The IR source frame is ``SW`` x ``SH`` pixels
+(1 to 2047 each), stored as 16-bit words, ``SRC_STRIDE`` bytes a row, from
+``SRC_BASE``. Only the low 14 bits of an IR pixel are used.
+
+The frame is worked in strips of ``S = STRIP_BLOCKS`` output block columns
+(a synthesis parameter, 7 to 10, 8 as built). Strip ``k`` owns block columns
+``k*S`` to ``min(k*S+S, WB) - 1``. It also processes one halo block on each
+side where the frame has one, so its processed block columns run from
+``pb0 = max(0, k*S - 1)`` to ``pb1 - 1`` with ``pb1 = min(WB, k*S + S + 1)``.
+There are ``ceil(WB/S)`` strips.
+
+The order of work is strip by strip from the left, each strip from row 0 to row
+``H - 1``, each row over the processed columns ``u = 16*pb0`` to
+``16*pb1 - 1`` from left to right. One processed pixel is one IR sample and one
+SV pixel. The SV input delivers exactly these pixels in this order, halo
+columns included. The fused output carries only owned columns, in the same
+order (strip, row, column).
+
+For example, a 1280-pixel frame at ``S = 8`` has ten strips. Strip 0 processes
+blocks 0 to 8 (144 pixels a row, no left halo), strips 1 to 8 process 160
+pixels a row, and strip 9 processes blocks 71 to 79 (144 pixels).
+
+Warp
+====
+
+Homography
+----------
+
+The host writes nine 32-bit two's-complement coefficients ``H0`` to ``H8``.
+For an output pixel ``(u, v)`` the projective coordinates are, modulo 2^32::
+
+    x' = H2 + u*H0 + v*H1        (Q15.16)
+    y' = H5 + u*H3 + v*H4        (Q15.16)
+    w' = H8 + u*H6 + v*H7        (Q1.30)
+
+``warp_stepper`` holds the three values in 32-bit accumulators. At the start of
+each processed row it loads them for ``u = 16*pb0`` (computed by
+``frame_sequencer``), and for every issued pixel it adds ``H0``, ``H3`` and
+``H6``. The add and the restart multiplexer form a one-cycle loop. Because all
+arithmetic is modulo 2^32, stepping gives exactly the products above.
+
+Divide
+------
+
+``warp_divide`` forms the source position with 8 fraction bits. All shifts
+are arithmetic (floor)::
+
+    wc  = clamp(w', 2^29, 2^31 - 1)              w between 0.5 and 2
+    if wc >= 2^30:  m = wc,      e = 0
+    else:           m = 2*wc,    e = 1           m in [2^30, 2^31)
+    i   = (m >> 24) & 63                         seed index
+    r0  = SEED[i] = floor(2^23 / (2*i + 129))    16 bits, about 1/m in Q0.16
+    t   = (m * r0) >> 30                         17 bits
+    r1  = (r0 * (2^17 - t)) >> 16                one Newton-Raphson step, Q0.16
+    xq  = (x' * r1) >> (24 - e)                  Q.8, signed
+    yq  = (y' * r1) >> (24 - e)
+
+The seed table has 64 entries. The reciprocal is within about 2^-15 of ``1/m``
+but is not exactly monotonic, which is why ``yq`` is clamped below.
+
+Row range
+---------
+
+Before a processed row ``v`` is issued, ``frame_sequencer`` divides the
+projective coordinates of its two end pixels ``uf = 16*pb0`` and
+``ul = 16*pb1 - 1`` exactly, in a small iterative divider::
+
+    exact(n', v) = floor(n' * 2^22 / wc)         for n' = x' or y'
+
+    ya = exact(y'(uf, v)),  yb = exact(y'(ul, v))
+    ylo = min(ya, yb),  yhi = max(ya, yb)
+    xlo = exact(x'(uf, v))
+    rlo = max(0, ylo >> 8)
+    rhi = min(SH - 1, (yhi >> 8) + 1)
+    x0  = ((xlo >> 8) - 4) & ~3                  slot x origin, signed
+
+A projective map keeps source rows straight, so the ends bound every pixel of
+the row. Rows ``rlo`` to ``rhi`` are the row's source-row range, empty when
+``rlo > rhi``. Every pixel's ``yq`` is clamped into ``[ylo, yhi]`` before it is
+used, so every tap row lies in the range or outside the source frame. The
+sequencer works two rows ahead of issue, so a row's range is known before its
+first pixel is issued (finding DR-1).
+
+Bilinear sample
+---------------
+
+With ``xi = xq >> 8``, ``fx = xq & 255``, ``yi = yq >> 8`` and ``fy = yq & 255``
+the four taps are ``p00 = P(xi, yi)``, ``p10 = P(xi+1, yi)``,
+``p01 = P(xi, yi+1)`` and ``p11 = P(xi+1, yi+1)``, where ``P(x, y)`` is the
+source pixel when ``0 <= x < SW`` and ``0 <= y < SH``, else the ``BORDER``
+register. The sample is::
+
+    top = p00*(256 - fx) + p10*fx
+    bot = p01*(256 - fx) + p11*fx
+    ir  = (top*(256 - fy) + bot*fy + 32768) >> 16          14 bits
+
+Line cache
+----------
+
+The IR rows live in a ring of 18 row slots of 224 pixels across four two-port
+512 x 32 banks. A pixel of source row ``y`` at column ``x`` is in bank
+``2*(y & 1) + (x & 1)``. Row ``y`` uses slot ``s = (y >> 1) mod 9`` of its two
+banks, and each slot holds 56 words from word address ``56*s``. The slot's x
+origin ``x0`` (a multiple of 4) is the one computed for the processed row that
+caused the fill. Column offset ``c = x - x0`` (0 to 223) is held in word
+``56*s + (c >> 2)``, low half (bits 13:0) when ``(c >> 1) & 1 = 0`` and high
+half (bits 29:16) otherwise. The other bits are zero.
+
+A slot is filled with up to seven bursts of 32 pixels (8 beats of 64 bits).
+Burst ``b`` covers ``x0 + 32*b`` to ``x0 + 32*b + 31`` and is fetched only when
+it overlaps ``[0, SW - 1]``, from byte address
+``SRC_BASE + y*SRC_STRIDE + 2*(x0 + 32*b)``. Beat ``n`` of a burst holds four
+pixels, the pixel at byte offset ``2*j`` in bits ``16*j + 15 : 16*j``, and is
+written as one word into each of the two banks of the row's parity.
+
+Taps that fall outside the source frame are never read from the ring. A tap
+inside the frame must lie within its slot's 224 pixels. This holds for the
+specified geometry (rotation within 3 degrees, scale 0.9 to 1.1, 10 blocks) and
+the testbench asserts it.
+
+Issue and the eight-cycle window
+--------------------------------
+
+The stepper, divider and interpolator form one pipeline that never stalls
+after issue. A pixel is issued only when every row of its processed row's
+range is resident in the ring for the current strip, and the sample FIFO after
+the interpolator has a free entry for it and for every sample already in
+flight (credits). From the registered divided coordinate to the sample in the
+FIFO is exactly eight cycles:
+
+=====  ======================================================================
+cycle  stage
+=====  ======================================================================
+0      divided coordinate registered (integer and fraction)
+1      ring slot, bank word addresses and fractions registered
+2      addresses at the bank pins; bank clock edge
+3      bank data captured in registers beside the macro
+4      pixel select from the words, border substitution
+5      horizontal interpolation of both rows
+6      vertical interpolation
+7      rounding, sample written into the FIFO
+=====  ======================================================================
+
+Refills are written on bank port A and reads use port B. ``tile_fetch``
+refills a slot only when no coordinate in the divider, at its output or inside
+the window can still need the row it holds, and at least 8 cycles after the
+last coordinate that needed it left the divider. So a bank never sees a read
+and a write of the same address in one cycle, which the macros do not resolve.
+At each strip start the ring is emptied once the previous strip's last
+coordinate has left the window, and refilled for the new strip.
+
+Ring capacity
+-------------
+
+At 10 blocks a processed row is 192 pixels. Its ends differ by
+191 x 1.1 x sin 3 deg = 11.0 source rows, so with the bilinear taps it touches
+up to 13 rows. The next row starts 1.1 rows lower while the old row's last
+samples are in flight, so up to 15 rows are live at a row change, and the 18
+slots leave 3 for prefetch (5 at 8 blocks). The x span is
+191 x 1.1 x cos 3 deg + 1 = 211 pixels. With the origin 4 pixels left of the
+row's left end, up to 3 pixels lost to alignment and about 1 pixel of drift
+over the 15 rows that share a source row, the span fits the 224-pixel slot
+with about 4 pixels to spare. A processed row brings 1.1 new source rows at
+scale 1.1, so a row change needs up to 2 rows of 56 beats. Four bursts are
+kept outstanding, which covers a frame-store latency of about 60 cycles at 10
+blocks.
+
+Statistics
+==========
+
+``pixel_join`` pairs each IR sample with its SV pixel. For every processed
+block ``block_stats`` accumulates, over its 256 pixels, with ``li = ir >> 6``
+and ``ls = sv >> 8`` (8 bits each)::
+
+    Si = sum li     Qi = sum li^2     Ss = sum ls     Qs = sum ls^2
+
+At the block's last pixel it forms::
+
+    mi = Si >> 8            vi = (Qi >> 8) - mi*mi
+    ms = Ss >> 8            vs = (Qs >> 8) - ms*ms
+    p  = 32                              if vi + vs = 0
+    p  = min(63, floor(64*vi / (vi + vs)))   otherwise
+
+``p`` is the raw IR weight and ``g = ms`` is the guide. Both are written into
+the statistics memory, which holds block rows ``r - 1`` and ``r`` of the strip
+in flight (two words a block, the second holding the filter's coefficients).
+The accumulators are registers, one set per processed block column
+(``S + 2``), each behind its own clock gate.
+
+Guided filter
+=============
+
+When the last pixel of block row ``r`` of a strip has been accumulated,
+``guided_filter`` refines the row's weights with one time-shared multiplier and
+one divider. Blocks are indexed ``j = 0`` to ``n - 1`` over the strip's
+processed columns. The window of block ``j`` is ``J x R`` with
+``J = {j-1, j, j+1}`` clipped to ``[0, n-1]`` and ``R = {r-1, r}``, or
+``{r}`` at ``r = 0``. ``N`` is the number of blocks in the window. The window
+is causal in rows, so one block row of pixel delay is enough. Division
+``tdiv(a, b)`` truncates toward zero.
+
+Pass 1, for every processed block::
+
+    Sg, Sp, Sgg, Sgp = sums of g, p, g*g, g*p over the window
+    num = N*Sgp - Sg*Sp
+    den = N*Sgg - Sg*Sg + N*N*EPS
+    a   = 0 if den = 0 else clamp(tdiv(256*num, den), -4095, 4095)     Q.8
+    b   = tdiv(256*Sp - a*Sg, N)                                       Q.8
+
+``a`` and ``b`` of row ``r`` are kept in the statistics memory for row
+``r + 1``.
+
+Pass 2, for every filtered block (owned blocks and the right halo)::
+
+    ma = tdiv(sum of a over the window, N)
+    mb = tdiv(sum of b over the window, N)
+    q  = clamp((ma*g + mb + 128) >> 8, 0, 63)
+
+Damping against last frame's weight ``wp`` from the weight memory::
+
+    wd = wp + (((q - wp)*D + 8) >> 4)      when the weights-valid flag is set
+    wd = q                                 otherwise
+
+with ``D = min(DAMP, 16)``.
+
+Halo rules (finding DR-8)
+-------------------------
+
+Only owned blocks are written to the weight memory. The left halo block is not
+filtered: its weight is read from the weight memory, where the previous strip
+wrote it in this frame. The right halo block is filtered and damped against
+the memory's value, which is still last frame's, and is not written. So every
+block is damped once a frame, against last frame's value.
+
+Weight memory
+-------------
+
+``u_weight_ram`` holds one 6-bit weight for every block of the frame, ten a
+64-bit word, in frame order: block ``b = r*WB + i`` is in word ``b / 10``,
+bits ``6*(b mod 10) + 5 : 6*(b mod 10)``. A weight is written by reading the
+word, replacing its field and writing the whole word back, on both kits. The
+bit mask is tied on, because the sky130 replacement has only byte enables
+(finding DR-10).
+
+The weights-valid flag (finding DR-2) is cleared by ``rst_n``, by a new
+register set whose frame width or height differs from the previous one, and is
+set when a frame completes. While it is clear, damping passes ``q`` through,
+so a frame never reads a weight that no earlier frame wrote. Because a frame
+cut by ``rst_n`` clears the flag, an abandoned frame is covered too.
+
+Blend
+=====
+
+Weights of block row ``r`` (own blocks and both halos) reach ``blend`` when
+the filter is done. ``blend`` keeps the rows ``r - 1`` and ``r`` and mixes the
+owned pixels of block row ``r`` as they leave the pixel delay. The filter holds
+row ``r + 1`` until ``blend`` has taken the last pixel of row ``r``
+(finding DR-12).
+
+For an owned pixel at column ``u`` and row ``v`` in block ``i = u >> 4`` with
+``o = u & 15``, ``y = v & 15`` and ``r = v >> 4``::
+
+    o < 8:   jl = i - 1, jr = i,     fh = 2*o + 17
+    o >= 8:  jl = i,     jr = i + 1, fh = 2*o - 15
+    jl := i if jl < 0;   jr := i if jr >= WB
+    fv = 2*y + 1
+    Wa = weights of row r - 1 (row r when r = 0),  Wb = weights of row r
+    U  = (Wa[jl]*(32 - fh) + Wa[jr]*fh)*(32 - fv) + (Wb[jl]*(32 - fh) + Wb[jr]*fh)*fv
+    out = (4*ir*U + sv*(65536 - U) + 32768) >> 16
+
+Horizontally the weights are interpolated between block centres, vertically
+between block rows ``r - 1`` and ``r`` (row ``r + 1`` does not exist yet).
+``U`` is at most 64512, so a weight of 63 gives the IR image 63/64 of the mix.
+
+Pixel delay
+===========
+
+The owned pixel pairs (IR 14 bits and SV 16 bits) wait in a circular FIFO
+across four single-port 512 x 64 macros, two pairs a word, 4096 pairs. It must
+hold one block row of owned pixels and what arrives while the filter works:
+16 x 160 + 160 = 2720 pairs at 10 blocks. When it is full the SV input and the
+warp issue stall. The filter for row ``r`` needs only row ``r``'s statistics,
+which are complete before the FIFO can fill, so a stall never blocks it.
+
+Frame control
+=============
+
+The core runs frames from a shadow copy of the register set. A set is taken
+only between frames, when the previous frame's last weight is written and its
+last output pixel accepted, so a frame never filters or blends with a
+mix of two sets (finding DR-11). After taking a set, the core runs
+``FRAME_COUNT`` frames back to back and then idles. A set committed while
+frames run is taken at the next frame boundary and replaces the frames left of
+the old set. A frame completes when its
+last output pixel is accepted and its last weight is written. The frame
+sequencer, the filter and the delay FIFO run across strip boundaries, so a
+strip costs only its ring refill, about 700 cycles.
+
+Register crossing (finding DR-5)
+--------------------------------
+
+A write of 1 to ``CTRL.COMMIT`` checks the live registers. If the frame size is
+legal, the live registers are copied into a holding set and a copy-pending flag
+is set. The holding set is not reset by ``hresetn`` and no AHB write reaches
+it. One ``hclk`` cycle after the copy the request rises. The core takes the
+holding set into its shadow registers, at a frame boundary, on the synchronized
+request, and raises the acknowledge. The request falls when the synchronized
+acknowledge is seen, which clears copy-pending, and the acknowledge falls when
+the core sees the request low. ``hresetn`` clears copy-pending and the request,
+so a copy cut short by a reset is never offered to the core (finding DR-13). A commit while a copy is pending or the handshake is still closing is
+refused and sets ``STATUS.COMMIT_LOST``. A commit with an illegal size sets
+``STATUS.SIZE_ERROR`` and starts nothing.
+
+Resets
+======
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in the core clock domain. ``test_mode`` bypasses the synchronizer.
+``hresetn`` is used as the fabric delivers it, released on an ``hclk`` edge, so
+an AHB transfer in the first cycle after its release is taken (finding DR-6).
+
+===============  ============================================================
+reset            effect
+===============  ============================================================
+``rst_n`` alone  The core drops its frame and idles. Its shadow set, frame
+                 count and weights-valid flag clear. The register file keeps
+                 its values and shows ``STATUS.CORE_RESET``. A request that is
+                 pending is taken after the release.
+``hresetn``      The registers return to their defaults, copy-pending and the
+alone            request clear. The core finishes the frames of its shadow set.
+both             Everything idles with default registers.
+===============  ============================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``fetch_rsp_ready``, ``sv_ready``, ``out_valid`` and ``fetch_req_valid`` are
+low while the core is in reset. ``rst_n`` is the reset of the whole core-clock
+neighbourhood, the frame-store controller, renderer and symbology mixer
+included, because the ports carry no frame marker and no burst tag (finding
+DR-4).
+
+Minimum reset length
+--------------------
+
+``rst_n`` must be low for at least 16 ``clk`` cycles (133 ns) and 4 ``hclk``
+cycles, whichever is longer. That covers the core's reset synchronizer, the
+status synchronizers into ``hclk`` and the acknowledge's return.
+``hresetn`` must be low for at least 8 ``hclk`` cycles (121 ns). In that time a
+request dropped by the reset is seen low by the core within 3 ``clk`` cycles
+and its acknowledge, if raised, falls and reaches the ``hclk`` side within 2
+``hclk`` cycles more (55 ns in all). The acknowledge synchronizer is therefore
+not reset by ``hresetn``.
+
+Clocks and test
+===============
+
+``clk`` (120 MHz) and ``hclk`` (66 MHz) are asynchronous. Single bits cross
+through ``sync_cell`` and the register set through the handshake above. In
+scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` high.
+Every flip-flop is a scan flip-flop in the layout, stitched by location into
+eight chains, seven on ``clk`` and one on ``hclk``. Clock gates are
+``clock_gate`` wrappers with ``scan_en`` on their test enable. They gate each
+statistics accumulator column, the register file and the pipeline registers of
+each unit.
+
+Memories
+========
+
+=====================  ======================================  ===============================
+instance               use                                     capacity
+=====================  ======================================  ===============================
+``u_cache_bank[0..3]`` IR ring                                 18 slots x 224 pixels, 504 words
+``u_stats_ram``        block statistics and coefficients       2 rows x (S+2) blocks x 2 words
+``u_weight_ram``       last frame's weights, frame order       5120 blocks, 512 words
+``u_delay_ram[0..3]``  pixel-pair FIFO                         4096 pairs
+=====================  ======================================  ===============================
+
+Throughput
+==========
+
+At one pixel a cycle an inner strip of 8 blocks processes 160 pixels for 128
+output, 1.25 cycles an output pixel. A 1280 x 1024 frame processes
+(2 x 144 + 8 x 160) x 1024 = 1,605,632 pixels and with ten ring refills of
+about 700 cycles takes about 1,613,000 of the 2,000,000 cycles at 60 Hz (81%).
+The workload run is that frame's width with 8 block rows: 200,704 processed
+pixels, about 7,000 cycles of refills and about 2,600 cycles of drain, so we
+expect about 210,300 cycles for 163,840 output pixels, 1,284 cycles per 1000
+pixels, against the specification's bound of 1525.
