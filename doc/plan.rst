@@ -79,8 +79,10 @@ are arithmetic (floor)::
     xq  = (x' * r1) >> (24 - e)                  Q.8, signed
     yq  = (y' * r1) >> (24 - e)
 
-The seed table has 64 entries. The reciprocal is within about 2^-15 of ``1/m``
-but is not exactly monotonic, which is why ``yq`` is clamped below.
+The seed table has 64 entries. The reciprocal is within 5 units of 2^-16 of ``1/m`` (the worst case is near
+``w = 1.016``) but is not exactly monotonic, which is why ``yq`` is clamped
+below. Note that the reset value of ``H8`` (1.0) gives ``r1 = 65532``, so the
+default registers are close to, not exactly, the identity warp.
 
 Row range
 ---------

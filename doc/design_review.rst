@@ -1,0 +1,135 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second reading of
+the plan added four cases (DR-10 to DR-13). Each row gives the failing case,
+the fix that went into the specification, and the test or run that covers it.
+A row whose test does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - At frame start the ring is empty. Issue needed the divided coordinate's
+       rows, which exist only after the divider, so the first pixel
+       deadlocked. An interior pixel could also floor one row past the ends,
+       since the reciprocal is not exactly monotonic.
+     - high
+     - The sequencer divides the end pixels exactly two rows ahead and gives
+       each row its source-row range before issue. Issue waits for the whole
+       range. The divided y is clamped into the range.
+     - Every bench run (frame start and every row change), ``+test=warp`` at
+       both rotation signs, the ring runs at 7 and 10 blocks. RTL assertions
+       check that every tap read hits a resident row.
+   * - DR-2
+     - The first frame after reset damped against an unwritten weight memory,
+       so every output was unknown, and so after an abandoned frame or a
+       width change.
+     - high
+     - A weights-valid flag, cleared by ``rst_n`` and by a geometry change,
+       set by a completed frame. While it is clear damping passes the filtered
+       weight through.
+     - ``+test=frame256`` (first frame after reset), the reset runs (frame
+       after an abandoned one), ``small_ab`` (width change). Gate-level runs
+       from random and all-ones memory are part of sign-off.
+   * - DR-3
+     - Hold at the SRAM inputs is about 1.1 ns at slow, far above a scan
+       flop's 0.35 ns clock-to-output. An early macro clock cannot cover it.
+     - high
+     - Delay cells at the macro pins, repaired at the slow corner. Constant
+       macro pins are tied in the RTL wrappers.
+     - Open: needs the routed hold run at slow and fast on every macro input.
+   * - DR-4
+     - ``rst_n`` alone in mid-frame left the frame store with bursts
+       outstanding and the renderer mid-frame. The ports carry no tag or frame
+       marker, so every later frame was offset.
+     - high
+     - ``rst_n`` resets the whole core-clock neighbourhood. The specification
+       and the integration notes say so, and the testbench resets its port
+       models with it.
+     - Reset run: ``rst_n`` alone with bursts outstanding, then a full frame
+       checked bit-exactly, and an SV pixel offered from the first cycle after
+       the release.
+   * - DR-5
+     - ``hresetn`` or an AHB write during the register copy could give the
+       core a mix of old and new values.
+     - high
+     - The commit copies the live registers into a holding set that
+       ``hresetn`` does not clear and that no write reaches while a copy is
+       pending. The core takes it only on a completed handshake.
+     - Reset run: ``hresetn``, ``rst_n`` and an AHB write swept across every
+       cycle of the copy; the next frame equals wholly the old or wholly the
+       new set's output.
+   * - DR-6
+     - With a synchronizer on ``hresetn`` an AHB transfer in the first
+       ``hclk`` cycle after the release was answered and lost.
+     - high
+     - ``hresetn`` drives the slave directly, with an input delay against
+       ``hclk`` and recovery and removal timed.
+     - Reset run: a write and a read in the first ``hclk`` cycle after
+       ``hresetn`` rises, read back.
+   * - DR-7
+     - At 10 blocks the plan's ring of 16 slots left one row of prefetch, so a
+       frame store slower than about 50 cycles stalled every row.
+     - medium
+     - 18 slots of 224 pixels, 8-byte-aligned bursts, four bursts
+       outstanding.
+     - ``+test=warp`` at the built width, and the ring runs at 7 and 10
+       blocks at +3 and -3 degrees and scale 1.1 and 0.9 with a pausing frame
+       store. The model checks every tap against its slot.
+   * - DR-8
+     - Writing halo weights in place let a strip damp its halo against this
+       frame's value of the neighbouring strip.
+     - medium
+     - Only owned blocks are written. The left halo reads the memory, the
+       right halo is filtered and damped locally.
+     - ``damping`` case: three strips over three frames, bit-exact.
+   * - DR-9
+     - A 256-pixel workload frame has no inner strip, so a design that loses
+       40 cycles a row still passed the bound while missing 60 Hz.
+     - medium
+     - The workload runs the full 1280-pixel width (ten strips, eight inner),
+       8 block rows.
+     - ``+test=workload``, ``FIGURE cycles_per_kpixel``, expected about 1,284.
+   * - DR-10
+     - The sky130 memory has one write enable per byte, so writing a 6-bit
+       weight through the bit mask also overwrote its neighbours on sky130
+       only. The single undamped comparison frame would not show it.
+     - high
+     - Weights are written by read-modify-write of whole words on both kits,
+       with the bit mask tied on.
+     - ``damping`` case (three frames reading back every weight). The sky130
+       wrapper ties every byte enable.
+   * - DR-11
+     - A set committed during a frame could load while the frame's last block
+       row was still being filtered and blended, so it was filtered and
+       addressed with the new settings.
+     - high
+     - A set is taken only after the previous frame's last weight is written
+       and its last pixel accepted.
+     - ``small_ab`` (new set and width change between frames), the copy sweep
+       of the reset run.
+   * - DR-12
+     - A long output stall let the filter hand over row ``r + 1`` while blend
+       still needed row ``r - 1`` and ``r``.
+     - high
+     - The filter holds the new row until blend has taken the last pixel of
+       row ``r``.
+     - Long-stall run: ``out_ready`` low for 4,000 cycles mid-frame, then the
+       frame checked bit-exactly.
+   * - DR-13
+     - ``hresetn`` asserted just before the copy edge could leave a torn
+       holding set that a surviving request then offered to the core.
+     - high
+     - ``hresetn`` clears copy-pending and the request, and the request rises
+       one ``hclk`` cycle after the copy.
+     - Reset run: ``hresetn`` swept across every cycle of the copy.
