@@ -176,11 +176,13 @@ commit of an oversized frame                   refused, ``SIZE_ERROR`` set, no f
 write and commit in consecutive transfers      the commit copies the value just written
 ``hresetn`` during a copy                      the copy is dropped. The core keeps its shadow set or
                                                has already taken the whole new one.
-``rst_n`` during a copy                        the request stays pending and the core takes the whole
+``rst_n`` before the core has taken the set    the request stays pending and the core takes the whole
                                                set after its reset ends
+``rst_n`` after the core has taken the set     the set is cleared with the shadow registers, as after
+                                               any ``rst_n``, and the host commits again
 first transfer after ``hresetn`` rises         taken normally
 first transfer after ``rst_n`` rises           AHB is unaffected. The core takes a pending set on the
-                                               fourth ``clk`` edge after the release at the earliest.
+                                               fifth ``clk`` edge after the release at the earliest.
 SV pixel or response beat in the first cycle   not taken: ``sv_ready`` and ``fetch_rsp_ready`` stay low
 after ``rst_n`` rises                          until the core's synchronized reset ends, two edges later
 =============================================  ==========================================================

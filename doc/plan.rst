@@ -351,7 +351,9 @@ reset            effect
 ``rst_n`` alone  The core drops its frame and idles. Its shadow set, frame
                  count and weights-valid flag clear. The register file keeps
                  its values and shows ``STATUS.CORE_RESET``. A request that is
-                 pending is taken after the release.
+                 pending and not yet taken is taken after the
+                 release. A set taken just before the reset is
+                 cleared with the shadow registers.
 ``hresetn``      The registers return to their defaults, copy-pending and the
 alone            request clear. The core finishes the frames of its shadow set.
 both             Everything idles with default registers.

@@ -1,0 +1,31 @@
+module sram_1p_512x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_en,
+  input  logic [8:0]  addr,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Read enable stays low during a write, so A_DOUT keeps the last read word.
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write_en),
+    .A_REN       (!write_en),
+    .A_ADDR      (addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
