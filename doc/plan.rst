@@ -234,7 +234,16 @@ Pass 1, for every processed block::
     b   = tdiv(256*Sp - a*Sg, N)                                       Q.8
 
 ``a`` and ``b`` of row ``r`` are kept in the statistics memory for row
-``r + 1``.
+``r + 1``, in the block's second word with a copy of ``g`` so that pass 2
+reads one word a block.
+
+The statistics memory holds only two block rows, so the results of row
+``r + 1`` would overwrite row ``r - 1`` while pass 1 of row ``r`` may still
+read it (pass 2 of the row before waits for blend, and blend waits for the
+sink). ``pixel_join`` therefore holds a block's last pixel until pass 1 of the
+previous block row is done. On the workload at full rate this never stalls.
+It costs a few hundred cycles at some strip changes where a narrow strip
+follows a wide one.
 
 Pass 2, for every filtered block (owned blocks and the right halo)::
 
