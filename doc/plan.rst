@@ -329,7 +329,10 @@ frames run is taken at the next frame boundary and replaces the frames left of
 the old set. A frame completes when its
 last output pixel is accepted and its last weight is written. The frame
 sequencer, the filter and the delay FIFO run across strip boundaries, so a
-strip costs only its ring refill, about 700 cycles.
+strip costs only its ring refill. With four bursts outstanding and a frame
+store latency of 40 cycles the ring fills at about 0.63 beats a cycle, so a
+refill takes about 240 cycles without rotation and about 1,100 cycles at
+3 degrees and scale 1.1.
 
 Register crossing (finding DR-5)
 --------------------------------
@@ -417,8 +420,9 @@ Throughput
 At one pixel a cycle an inner strip of 8 blocks processes 160 pixels for 128
 output, 1.25 cycles an output pixel. A 1280 x 1024 frame processes
 (2 x 144 + 8 x 160) x 1024 = 1,605,632 pixels and with ten ring refills of
-about 700 cycles takes about 1,613,000 of the 2,000,000 cycles at 60 Hz (81%).
+about 1,100 cycles takes about 1,617,000 of the 2,000,000 cycles at 60 Hz
+(81%).
 The workload run is that frame's width with 8 block rows: 200,704 processed
-pixels, about 7,000 cycles of refills and about 2,600 cycles of drain, so we
-expect about 210,300 cycles for 163,840 output pixels, 1,284 cycles per 1000
-pixels, against the specification's bound of 1525.
+pixels, about 10,000 cycles of refills and about 2,900 cycles of drain, so we
+expect about 213,600 cycles for 163,840 output pixels, about 1,300 cycles per
+1000 pixels, against the specification's bound of 1525.
