@@ -43,7 +43,7 @@ port                dir  width  clock  meaning
 ``scan_en``         in   1             scan shift enable, 0 in functional mode
 ``test_mode``       in   1             test mode, 0 in functional mode
 ``scan_in``         in   8             scan chain inputs
-``scan_out``        out  8             scan chain outputs, low in functional mode
+``scan_out``        out  8             scan chain outputs, not defined in functional mode
 ==================  ===  =====  =====  =====================================================
 
 Streaming handshakes
@@ -76,7 +76,9 @@ pixel in processing order (``plan.rst``, frame geometry). The fused output
 gives one 16-bit pixel for each owned pixel in the same order. ``sv_ready`` and
 ``out_valid`` fall when the delay FIFO, the ring or the sink holds the
 pipeline. A sink that holds ``out_ready`` low for any time only delays the
-frame. The results do not depend on the timing at any port.
+frame. Between frames, and while no frame has been started, the block may
+take up to two SV pixels into its input registers. They are the first pixels
+of the next frame, so the renderer may run ahead of the commit. The results do not depend on the timing at any port.
 
 Resources shared in the core
 ============================

@@ -1,0 +1,1 @@
+tests/cases/xcheck_bad/fusion_blender.sv
