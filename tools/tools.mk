@@ -1,0 +1,51 @@
+# Synthesis, layout, simulation and equivalence tools
+
+# Synthesis
+SYNTH ?= gatesyn
+SYNTH_THREADS ?= 8
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+# $(call SYNTH_RUN,log)
+SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# Place and route; it reads OpenROAD scripts
+PNR ?= laypnr
+PNR_THREADS ?= 8
+PNR_VERSION = $(shell $(PNR) --version)
+# $(call PNR_RUN,script,log)
+PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null 2>&1
+export FLOW_HOOKS := tools/hooks
+
+# Simulation
+SIM ?= poppy
+
+# Equivalence: the RTL against the synthesized netlist, then that against the layout's
+EQUIV ?= eqcheck
+EQUIV_THREADS ?= 8
+EQUIV_WALL ?= 3600
+
+# Each is one shell command. The checker refuses linked paths and inputs in its own folder, so
+# a job runs in the real folder with its inputs one level down.
+# $(call EQUIV_JOB,template,folder,liberty files)
+EQUIV_JOB = cp $(3) $(2)/in/ && \
+	sed -e "s|@TOP@|$(DESIGN)|" -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		-e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(3),'in/$(notdir $(lib))'))|" $(1) > $(2)/job.yaml && \
+	( cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > run.log 2>&1 ); status=$$?; \
+	grep Verdict $(2)/run.log | cut -c1-240; [ $$status -eq 0 ]
+
+# $(call EQUIV_RTL,netlist,stages,folder,liberty files)
+EQUIV_RTL = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/netlist.v && cp -r $(2) $(3)/in/stages && \
+	$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(4),--lib $(lib)) --findings $(3)/findings.txt \
+		-o $(3)/in/reference.v -f $(RTL_LIST) > $(3)/reference.log 2>&1 && \
+	$(call EQUIV_JOB,tools/eqcheck_rtl.yaml,$(3),$(4))
+
+# $(call EQUIV_LAYOUT,synthesized netlist,layout netlist,folder,liberty files)
+EQUIV_LAYOUT = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp $(2) $(3)/in/netlist.v && \
+	$(call EQUIV_JOB,tools/eqcheck_layout.yaml,$(3),$(4))
+
+# $(call EQUIV_DIFFERS,folder): true only if the job found a difference, not if it could not decide
+EQUIV_DIFFERS = grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/run.log
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
