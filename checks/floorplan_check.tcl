@@ -1,0 +1,269 @@
+# Floorplan and scan targets, held against a DEF of the layout
+# CHECK_DEF names the DEF. CHECK_STAGE is floorplan (after the scan swap: utilization) or placed
+# (after detailed placement: keep-outs and scan chains). Either way macros, pins and layers are checked.
+source flow/settings.tcl
+
+set failures 0
+proc verdict {name problems} {
+    if {[llength $problems]} {
+        puts "FAIL $name: [llength $problems]"
+        foreach problem [lrange $problems 0 14] { puts "    $problem" }
+        incr ::failures
+    } else {
+        puts "PASS $name"
+    }
+}
+
+foreach name {CHECK_DEF CHECK_STAGE} {
+    if {![info exists ::env($name)]} { puts "FAIL $name is not set"; exit 1 }
+}
+set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan placed}} { puts "FAIL CHECK_STAGE is '$stage'"; exit 1 }
+if {![file exists $::env(CHECK_DEF)]} { puts "FAIL no DEF at $::env(CHECK_DEF)"; exit 1 }
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+puts "checking $::env(CHECK_DEF) as $stage"
+
+proc microns {value} { expr {$value / $::dbu} }
+proc plain {name} { string map {\\ {}} $name }
+
+# Utilization at the floorplan
+if {$stage eq "floorplan"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    # The outline also holds room for the macro hold buffers, which come later.
+    set used [expr {($area + $hold_buffer_area) / $core_area}]
+    puts [format "utilization %.1f %% of %.0f um2, %.1f %% with the hold buffer room" \
+        [expr {100 * $area / $core_area}] $core_area [expr {100 * $used}]]
+    set problems {}
+    if {abs($used - $utilization) > 0.015} { lappend problems [format "%.1f %%" [expr {100 * $used}]] }
+    verdict "utilization near [expr {100 * $utilization}] %" $problems
+    set ratio [expr {double([$core dx]) / [$core dy]}]
+    verdict "core width to height $aspect" [expr {abs($ratio - $aspect) > 0.02 ? [list [format "%.3f" $ratio]] : {}}]
+}
+
+# Ring room
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+    [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+set problems {}
+foreach margin $margins {
+    if {[microns $margin] < 20} { lappend problems [format "a margin of %.2f um" [microns $margin]] }
+}
+verdict "core 20 um or more inside the die" $problems
+
+# Macros by group, in name order
+set macros {}
+set problems {}
+dict for {group spec} $macro_groups {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match [dict get $spec pattern] [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    if {[llength $names] != [dict get $spec count]} {
+        lappend problems "$group matches [llength $names], expected [dict get $spec count]"
+    }
+    dict set macros $group [lmap name [lsort -dictionary $names] { $block findInst $name }]
+}
+verdict "macro count by group" $problems
+if {[llength $problems]} { puts "floorplan check: cannot go on without the macros"; exit 1 }
+
+lassign [dict get $macros bank] bank0 bank1 bank2 bank3
+lassign [dict get $macros delay] delay0 delay1 delay2 delay3
+set stats [dict get $macros stats]
+set weight [dict get $macros weight]
+
+# Orientation sets the pin side: all SRAM pins are on the bottom edge in R0.
+set problems {}
+foreach {inst orient} [list $bank0 R0 $bank1 R0 $stats R0 $bank2 MX $bank3 MX $weight MX \
+        $delay0 MX $delay1 MX $delay2 R0 $delay3 R0] {
+    if {[$inst getOrient] ne $orient} { lappend problems "[plain [$inst getName]] is [$inst getOrient], expected $orient" }
+}
+verdict "macro orientation" $problems
+
+proc box_of {inst} { set box [$inst getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+set problems {}
+foreach inst [list $bank0 $bank1 $stats] {
+    if {[lindex [box_of $inst] 3] != [$core yMax]} { lappend problems "[plain [$inst getName]] is not flush with the north edge" }
+}
+foreach inst [list $delay0 $delay1] {
+    if {[lindex [box_of $inst] 1] != [$core yMin]} { lappend problems "[plain [$inst getName]] is not flush with the south edge" }
+}
+foreach {upper lower} [list $bank0 $bank2 $bank1 $bank3 $stats $weight $delay2 $delay0 $delay3 $delay1] {
+    if {[lindex [box_of $upper] 0] != [lindex [box_of $lower] 0]} {
+        lappend problems "[plain [$upper getName]] and [plain [$lower getName]] are not in one column"
+    }
+}
+set gap [microns [expr {[lindex [box_of $bank1] 0] - [lindex [box_of $bank0] 2]}]]
+if {$gap < $macro_gap} { lappend problems [format "bank gap %.1f um" $gap] }
+set channel [microns [expr {[lindex [box_of $bank0] 1] - [lindex [box_of $bank2] 3]}]]
+if {abs($channel - $north_channel) > 1} { lappend problems [format "north channel %.1f um" $channel] }
+set channel [microns [expr {[lindex [box_of $delay2] 1] - [lindex [box_of $delay0] 3]}]]
+if {abs($channel - $delay_channel) > 1} { lappend problems [format "delay channel %.1f um" $channel] }
+verdict "macro rows, columns and channels" $problems
+
+# Keep-outs
+set halo [expr {round($macro_halo * $dbu)}]
+set problems {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [box_of $inst] x0 y0 x1 y1
+    foreach macro [concat {*}[dict values $macros]] {
+        lassign [box_of $macro] mx0 my0 mx1 my1
+        if {$x0 < $mx1 + $halo && $mx0 - $halo < $x1 && $y0 < $my1 + $halo && $my0 - $halo < $y1} {
+            lappend problems "[plain [$inst getName]] lies within $macro_halo um of [plain [$macro getName]]"
+        }
+    }
+}
+verdict "cells outside the macro keep-outs" $problems
+
+# Pins by side
+set gap_x0 [lindex [box_of $bank0] 2]
+set gap_x1 [lindex [box_of $bank1] 0]
+set problems {}
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [expr {$y <= [$die yMin] + 1000 ? "bottom" : $y >= [$die yMax] - 1000 ? "top" :
+        $x <= [$die xMin] + 1000 ? "left" : $x >= [$die xMax] - 1000 ? "right" : "inside"}]
+    set expected unknown
+    foreach {pattern side_of_pattern} {fetch_* top h* left sv_* left out_* right scan_* bottom test_mode bottom clk bottom rst_n bottom} {
+        if {[string match $pattern $name]} { set expected $side_of_pattern; break }
+    }
+    if {$side ne $expected} { lappend problems "$name is on the $side side, expected $expected" }
+    if {[string match fetch_* $name] && ($x < $gap_x0 || $x > $gap_x1)} { lappend problems "$name is not above the north gap" }
+    if {$name in {clk rst_n} && [microns [expr {$x - [$die xMin]}]] > 50} {
+        lappend problems [format "%s is %.1f um from the south-west corner" $name [microns [expr {$x - [$die xMin]}]]]
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] { dict set pin_layers [[$pin_box getTechLayer] getName] 1 }
+    }
+}
+verdict "pin side" $problems
+
+# Layers
+set problems {}
+if {$signal_layers ne "Metal1-Metal5"} { lappend problems "the flow routes signals on $signal_layers" }
+foreach layer [dict keys $pin_layers] {
+    if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} { lappend problems "a signal pin on $layer" }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                set layer [expr {[$wire isVia] ? [[[$wire getBlockVia] getBottomLayer] getName] : [[$wire getTechLayer] getName]}]
+                if {$layer in {TopMetal2 TopVia2}} { lappend problems "[$net getName] has a shape on $layer" }
+            }
+        }
+    }
+}
+verdict "signal pins on Metal1 to Metal5, nothing on TopMetal2" [lsort -unique $problems]
+
+# Scan chains
+if {$stage eq "placed"} {
+    set scan_masters [dict values $scan_twins]
+    set problems {}
+
+    proc loads_of {net} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+                set out [$inst findITerm X]
+                if {[$out getNet] ne "NULL"} { lappend found {*}[loads_of [$out getNet]] }
+            } else {
+                lappend found [list $inst $pin]
+            }
+        }
+        foreach bterm [$net getBTerms] { lappend found [list port [$bterm getName]] }
+        return $found
+    }
+
+    proc clock_port {inst} {
+        set net [[$inst findITerm CLK] getNet]
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] { return [$bterm getName] }
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } }
+            if {$driver eq ""} break
+            set input [$driver findITerm CLK]
+            if {$input eq "NULL"} { set input [$driver findITerm A] }
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        return ""
+    }
+
+    set chained {}
+    set clocks_seen {}
+    dict for {index clock} $scan_chains {
+        set bterm [$block findBTerm "scan_in\[$index\]"]
+        set net [$bterm getNet]
+        set length 0
+        set previous ""
+        while {1} {
+            set next [lsearch -all -inline -index 1 [loads_of $net] SCD]
+            set out [lsearch -all -inline -index 0 [loads_of $net] port]
+            if {[llength $next] != 1} {
+                if {"scan_out\[$index\]" in [lmap port $out { lindex $port 1 }]} break
+                lappend problems "chain $index breaks after [expr {$previous eq {} ? {scan_in} : [plain [$previous getName]]}]: [llength $next] scan inputs follow"
+                break
+            }
+            set inst [lindex $next 0 0]
+            if {[dict exists $chained [$inst getName]]} { lappend problems "chain $index meets [plain [$inst getName]] twice"; break }
+            dict set chained [$inst getName] $index
+            set flop_clock [clock_port $inst]
+            if {$flop_clock ne $clock} { lappend problems "chain $index ($clock) holds [plain [$inst getName]] on '$flop_clock'" }
+            if {$previous ne "" && [string match $sync_first_stage [plain [$previous getName]]]} {
+                set followers [lmap load [loads_of [[$previous findITerm Q] getNet]] { lindex $load 0 }]
+                if {[llength [lsort -unique $followers]] != 1} {
+                    lappend problems "synchronizer stage [plain [$previous getName]] feeds more than its second stage"
+                }
+            }
+            set previous $inst
+            set net [[$inst findITerm Q] getNet]
+            incr length
+        }
+        if {$previous ne "" && [string match $sync_first_stage [plain [$previous getName]]]} {
+            lappend problems "chain $index ends on synchronizer stage [plain [$previous getName]]"
+        }
+        dict incr clocks_seen $clock
+        puts [format "chain %s on %-4s %6d flops" $index $clock $length]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $chained [$inst getName]]} {
+            lappend problems "[plain [$inst getName]] is in no chain"
+        }
+        if {[dict exists $scan_twins [[$inst getMaster] getName]]} {
+            lappend problems "[plain [$inst getName]] is still a plain flop"
+        }
+    }
+    if {[dict size $scan_chains] != 8 || [dict get $clocks_seen clk] != 7 || [dict get $clocks_seen hclk] != 1} {
+        lappend problems "the flow asks for chains $scan_chains"
+    }
+    verdict "eight scan chains, seven on clk and one on hclk" $problems
+}
+
+if {$failures} {
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+puts "floorplan check: all passed"
