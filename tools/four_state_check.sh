@@ -1,8 +1,8 @@
 #!/bin/sh
 # Four-state run of the testbench in Poppy: fails when a control output of
 # the block is unknown after reset.
-#   tools/poppy_xcheck.sh          the RTL of rtl/files_ihp.f, must pass
-#   tools/poppy_xcheck.sh --bad    the broken stand-in of tests/cases/xcheck_bad,
+#   tools/four_state_check.sh          the RTL of rtl/files_ihp.f, must pass
+#   tools/four_state_check.sh --bad    the broken stand-in of tests/cases/xcheck_bad,
 #                                  passes only when the check catches it
 set -eu
 cd "$(dirname "$0")/.."
