@@ -47,10 +47,10 @@ set_output_delay {*}$core_edge -min 0.0 $stream_outputs
 # hresetn is released on an hclk edge and resets the slave directly, so recovery and removal are timed.
 set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hrdata* hresp}]
-set_input_delay -clock hclk -max 6.0 $ahb_inputs
-set_input_delay -clock hclk -min 0.0 $ahb_inputs
-set_output_delay -clock hclk -max 6.0 $ahb_outputs
-set_output_delay -clock hclk -min 0.0 $ahb_outputs
+set_input_delay {*}$bus_edge -max 6.0 $ahb_inputs
+set_input_delay {*}$bus_edge -min 0.0 $ahb_inputs
+set_output_delay {*}$bus_edge -max 6.0 $ahb_outputs
+set_output_delay {*}$bus_edge -min 0.0 $ahb_outputs
 
 # Reset and test pins, south
 set core_pins [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

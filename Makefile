@@ -1,0 +1,53 @@
+# fusion_blender: test cases, simulation, synthesis, layout, hand-off views and sign-off
+# Tool commands and their options are in tools/; see tools/README.rst.
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/sky130.mk
+include checks/compare.mk
+include tb/Makefile.inc
+
+SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: help test ci model-test cases cases-check bench bench-full xcheck xcheck-bad
+
+help:
+	@echo "make test        the CI run: model, cases, bench and mutants, flow through placement with its checks"
+	@echo "make signoff     every level from RTL to GDS, the sign-off command and the own checks"
+	@echo "make place       synthesis to detailed placement; make image for the picture"
+
+test: ci
+
+ci: model-test cases-check bench ci-flow ci-flow-bad-sdc equiv early check-floorplan check-floorplan-bad xcheck xcheck-bad
+	@echo "ci: all steps passed"
+
+# Reference model and generated cases
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+# The committed cases must be what the generator writes today
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/make_cases.py --cases tests/cases/cases.json --out build/cases > build/cases.log
+	for case in $$(ls build/cases); do diff -r -q tests/cases/$$case build/cases/$$case || exit 1; done
+	@echo "cases: the committed files match the generator"
+
+# RTL, bench and mutants through the sign-off command
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-bench
+
+bench-full:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+# Four-state run: no control output unknown after reset
+xcheck:
+	tools/four_state_check.sh
+
+xcheck-bad:
+	tools/four_state_check.sh --bad
