@@ -192,45 +192,54 @@ module bilinear_interp #(
     end
   end
 
+  // bank = 2 * row parity + column parity
+  logic signed [14:0] p00;
+  logic signed [14:0] p10;
+  logic signed [14:0] p01;
+  logic signed [14:0] p11;
+
+  assign p00 = $signed({1'b0, bank_pixel[{s3_y_odd, s3_x_odd}]});
+  assign p10 = $signed({1'b0, bank_pixel[{s3_y_odd, !s3_x_odd}]});
+  assign p01 = $signed({1'b0, bank_pixel[{!s3_y_odd, s3_x_odd}]});
+  assign p11 = $signed({1'b0, bank_pixel[{!s3_y_odd, !s3_x_odd}]});
+
   logic [13:0]        s4_p00;
   logic signed [14:0] s4_top_step;
-  logic [13:0]        s4_p01;
-  logic signed [14:0] s4_bottom_step;
+  logic signed [14:0] s4_left_step;
+  logic signed [15:0] s4_cross_step;
   logic [7:0]         s4_fx;
   logic [7:0]         s4_fy;
 
-  // bank = 2 * row parity + column parity
   always_ff @(posedge window_clk) begin
-    s4_p00 <= bank_pixel[{s3_y_odd, s3_x_odd}];
-    s4_top_step <= $signed({1'b0, bank_pixel[{s3_y_odd, !s3_x_odd}]}) - $signed({1'b0, bank_pixel[{s3_y_odd, s3_x_odd}]});
-    s4_p01 <= bank_pixel[{!s3_y_odd, s3_x_odd}];
-    s4_bottom_step <= $signed({1'b0, bank_pixel[{!s3_y_odd, !s3_x_odd}]}) - $signed({1'b0, bank_pixel[{!s3_y_odd, s3_x_odd}]});
+    s4_p00 <= p00[13:0];
+    s4_top_step <= p10 - p00;
+    s4_left_step <= p01 - p00;
+    s4_cross_step <= (p11 - p01) - (p10 - p00);
     s4_fx <= s3_fx;
     s4_fy <= s3_fy;
   end
 
   // Cycle 5, horizontal
   // p00 * (256 - fx) + p10 * fx is formed as 256 * p00 + (p10 - p00) * fx, with one product.
-  logic [21:0] s5_top;
-  logic [21:0] s5_bottom;
-  logic [7:0]  s5_fy;
+  // The bottom row is kept as its difference from the top row, built from the tap differences,
+  // so that no subtraction stands in front of the vertical product.
+  logic [21:0]        s5_top;
+  logic signed [22:0] s5_vertical_step;
+  logic [7:0]         s5_fy;
 
   always_ff @(posedge window_clk) begin
     s5_top <= 22'($signed({1'b0, s4_p00, 8'd0}) + s4_top_step * $signed({1'b0, s4_fx}));
-    s5_bottom <= 22'($signed({1'b0, s4_p01, 8'd0}) + s4_bottom_step * $signed({1'b0, s4_fx}));
+    s5_vertical_step <= 23'($signed({s4_left_step, 8'd0}) + s4_cross_step * $signed({1'b0, s4_fx}));
     s5_fy <= s4_fy;
   end
 
   // Cycle 6, vertical product
-  logic signed [22:0] vertical_step;
   logic [21:0]        s6_top;
   logic signed [30:0] s6_product;
 
-  assign vertical_step = $signed({1'b0, s5_bottom}) - $signed({1'b0, s5_top});
-
   always_ff @(posedge window_clk) begin
     s6_top <= s5_top;
-    s6_product <= 31'(vertical_step * $signed({1'b0, s5_fy}));
+    s6_product <= 31'(s5_vertical_step * $signed({1'b0, s5_fy}));
   end
 
   // Cycle 7, rounding into the sample FIFO

@@ -43,7 +43,7 @@ module frame_sequencer #(
   output logic [24:0]       row_yhi
 );
 
-  localparam int RETIRE_CYCLES = 16;
+  localparam int RETIRE_CYCLES = 17;
 
   typedef struct packed {
     logic [31:0] start_x;
@@ -521,7 +521,7 @@ module frame_sequencer #(
 
   // Retirement
   // A row's source rows stay in the ring until RETIRE_CYCLES after its last pixel issued.
-  // That covers the six divider stages, the divider output and the eight cycles of margin
+  // That covers the seven divider stages, the divider output and the eight cycles of margin
   // the ring needs before a slot is refilled.
 
   logic [RETIRE_CYCLES-1:0] retire_delay;

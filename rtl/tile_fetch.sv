@@ -40,6 +40,7 @@ module tile_fetch (
   typedef enum logic [1:0] {
     FILL_IDLE,
     FILL_ADDRESS,
+    FILL_ORIGIN,
     FILL_BURSTS
   } fill_state_t;
 
@@ -51,6 +52,9 @@ module tile_fetch (
   logic [2:0]         burst_index;
   logic signed [18:0] burst_x;
   logic [31:0]        burst_address;
+  logic               burst_overlaps;
+  logic               burst_more;
+  logic               burst_past;
   logic [8:0]         slot_base;
 
   // Outstanding bursts, oldest first
@@ -131,20 +135,21 @@ module tile_fetch (
                   && 13'(fill_row) < ring_limit && fill_row < {1'b0, cfg_src_height} && candidate_found;
 
   // Bursts overlapping columns 0 to SW - 1
+  // The three flags of a burst are registered when the burst becomes current, from the row's
+  // origin or from the burst before, so that the request decision starts from flops.
+  logic signed [18:0] flag_x;
+  logic [2:0]         flag_index;
+  logic signed [18:0] width;
+  logic               request_free;
+  logic               skid_valid;
+  logic [31:0]        skid_addr;
+  logic               send_burst;
+  logic               advance_burst;
+  logic               row_finished;
 
-  logic        burst_overlaps;
-  logic        burst_more;
-  logic        burst_past;
-  logic        request_free;
-  logic        skid_valid;
-  logic [31:0] skid_addr;
-  logic        send_burst;
-  logic        advance_burst;
-  logic        row_finished;
-
-  assign burst_overlaps = burst_x < $signed({8'd0, cfg_src_width}) && burst_x >= -19'sd31;
-  assign burst_more = burst_index != 3'd6 && burst_x + 19'sd32 < $signed({8'd0, cfg_src_width});
-  assign burst_past = burst_index == 3'd6 || burst_x >= $signed({8'd0, cfg_src_width});
+  assign flag_x = (fill_state == FILL_ORIGIN) ? burst_x : burst_x + 19'sd32;
+  assign flag_index = (fill_state == FILL_ORIGIN) ? 3'd0 : burst_index + 3'd1;
+  assign width = $signed({8'd0, cfg_src_width});
   assign request_free = pending_count != 3'(OUTSTANDING) && !skid_valid;
 
   assign send_burst = fill_state == FILL_BURSTS && !ring_restart && burst_overlaps && request_free;
@@ -162,6 +167,9 @@ module tile_fetch (
       address_valid <= 1'b0;
       multiply_step <= 4'd0;
       burst_index <= 3'd0;
+      burst_overlaps <= 1'b0;
+      burst_more <= 1'b0;
+      burst_past <= 1'b0;
       ring_low <= 12'd0;
       ring_end <= 12'd0;
       ring_restart_done <= 1'b0;
@@ -193,7 +201,7 @@ module tile_fetch (
               fill_state <= FILL_ADDRESS;
               multiply_step <= 4'd0;
             end else if (start_row) begin
-              fill_state <= FILL_BURSTS;
+              fill_state <= FILL_ORIGIN;
               burst_index <= 3'd0;
             end
           end
@@ -203,6 +211,9 @@ module tile_fetch (
               address_valid <= 1'b1;
             end
             multiply_step <= multiply_step + 4'd1;
+          end
+          FILL_ORIGIN: begin
+            fill_state <= ring_restart ? FILL_IDLE : FILL_BURSTS;
           end
           FILL_BURSTS: begin
             if (ring_restart) begin
@@ -218,6 +229,12 @@ module tile_fetch (
             fill_state <= FILL_IDLE;
           end
         endcase
+
+        if (fill_state == FILL_ORIGIN || advance_burst) begin
+          burst_overlaps <= flag_x < width && flag_x >= -19'sd31;
+          burst_more <= flag_index != 3'd6 && flag_x + 19'sd32 < width;
+          burst_past <= flag_index == 3'd6 || flag_x >= width;
+        end
       end
     end
   end
@@ -240,9 +257,12 @@ module tile_fetch (
       row_address <= row_address + stride;
     end
 
+    // The origin is registered before it is added to the row address, so that choosing the
+    // row's origin and the add fall in separate cycles.
     if (start_row) begin
       burst_x <= 19'(candidate_x0);
-      burst_address <= row_address + 32'($signed({candidate_x0, 1'b0}));
+    end else if (fill_state == FILL_ORIGIN) begin
+      burst_address <= row_address + 32'($signed({burst_x, 1'b0}));
       slot_base <= 9'(fill_slot) * 9'd56;
     end else if (advance_burst) begin
       burst_x <= burst_x + 19'sd32;
@@ -252,19 +272,22 @@ module tile_fetch (
 
   // Slot tags, written when a row's fill starts
 
+  logic tag_write;
   logic tag_clk;
+
+  assign tag_write = fill_state == FILL_ORIGIN;
 
   clock_gate u_tag_gate (
     .clk       (clk),
-    .enable    (start_row),
+    .enable    (tag_write),
     .scan_en   (scan_en),
     .gated_clk (tag_clk)
   );
 
   always_ff @(posedge tag_clk) begin
     for (int slot = 0; slot < 18; slot++) begin
-      if (start_row && fill_slot_index == 5'(slot)) begin
-        slot_x0[slot] <= candidate_x0[17:2];
+      if (tag_write && fill_slot_index == 5'(slot)) begin
+        slot_x0[slot] <= burst_x[17:2];
         slot_row[slot] <= fill_row;
       end
     end

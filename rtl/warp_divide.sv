@@ -1,6 +1,6 @@
 // Divides x' and y' by w' for every issued pixel, giving the source position with 8 fraction bits.
 // A seeded reciprocal of the normalized w' is refined by one Newton-Raphson step, and x' and y'
-// are multiplied by it, over seven stages that never stall. The last stage clamps y into the
+// are multiplied by it, over eight stages that never stall. The last stage clamps y into the
 // row's bounds and also registers the ring slots of the coordinate's two tap rows.
 module warp_divide (
   input  logic        clk,
@@ -28,22 +28,22 @@ module warp_divide (
   localparam logic [63:0][15:0] SEED = seed_table();
 
   // Stage valids
-  logic [7:1] valid;
+  logic [8:1] valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       valid <= '0;
     else
-      valid <= {valid[6:1], issue};
+      valid <= {valid[7:1], issue};
   end
 
-  assign divided_valid = valid[7];
+  assign divided_valid = valid[8];
 
   logic pipe_clk;
 
   clock_gate u_pipe_gate (
     .clk       (clk),
-    .enable    (issue || valid[1] || valid[2] || valid[3] || valid[4] || valid[5] || valid[6]),
+    .enable    (issue || valid[7:1] != 7'd0),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
   );
@@ -153,44 +153,81 @@ module warp_divide (
     s4_toggle <= s3_toggle;
   end
 
-  // Stage 5, partial products of x' and y' by r1
-  logic signed [31:0] s5_x_high;
-  logic [31:0]        s5_x_low;
-  logic signed [31:0] s5_y_high;
-  logic [31:0]        s5_y_low;
-  logic               s5_e;
-  logic               s5_toggle;
+  // Stage 5, x' and y' by each byte of r1, four partial products each
+  // Axis 0 is x and axis 1 is y. Only bits 23:8 of the lowest product can reach the result.
+  logic [1:0][31:0] s4_coord;
+  logic [1:0][23:0] upper_high;
+  logic [1:0][23:0] upper_low;
+  logic [1:0][23:0] lower_high;
+  logic [1:0][23:0] lower_low;
+
+  assign s4_coord = {s4_y, s4_x};
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      upper_high[axis] = 24'($signed(s4_coord[axis][31:16]) * $signed({1'b0, s4_reciprocal[15:8]}));
+      upper_low[axis] = 24'($signed(s4_coord[axis][31:16]) * $signed({1'b0, s4_reciprocal[7:0]}));
+      lower_high[axis] = 24'(s4_coord[axis][15:0]) * 24'(s4_reciprocal[15:8]);
+      lower_low[axis] = 24'(s4_coord[axis][15:0]) * 24'(s4_reciprocal[7:0]);
+    end
+  end
+
+  logic [1:0][23:0] s5_upper_high;
+  logic [1:0][23:0] s5_upper_low;
+  logic [1:0][23:0] s5_lower_high;
+  logic [1:0][15:0] s5_lower_low;
+  logic             s5_e;
+  logic             s5_toggle;
 
   always_ff @(posedge pipe_clk) begin
-    s5_x_high <= 32'($signed(s4_x[31:16]) * $signed({1'b0, s4_reciprocal}));
-    s5_x_low <= s4_x[15:0] * s4_reciprocal;
-    s5_y_high <= 32'($signed(s4_y[31:16]) * $signed({1'b0, s4_reciprocal}));
-    s5_y_low <= s4_y[15:0] * s4_reciprocal;
+    for (int axis = 0; axis < 2; axis++) begin
+      s5_upper_high[axis] <= upper_high[axis];
+      s5_upper_low[axis] <= upper_low[axis];
+      s5_lower_high[axis] <= lower_high[axis];
+      s5_lower_low[axis] <= lower_low[axis][23:8];
+    end
     s5_e <= s4_e;
     s5_toggle <= s4_toggle;
   end
 
-  // Stage 6, sum and shift by 24 - e
-  logic [31:0] x_upper;
-  logic [31:0] y_upper;
-  logic [47:0] x_product;
-  logic [47:0] y_product;
-  logic signed [24:0] s6_x;
-  logic signed [24:0] s6_y;
-  logic               s6_toggle;
-
-  assign x_upper = s5_x_high + {16'd0, s5_x_low[31:16]};
-  assign y_upper = s5_y_high + {16'd0, s5_y_low[31:16]};
-  assign x_product = {x_upper, s5_x_low[15:0]};
-  assign y_product = {y_upper, s5_y_low[15:0]};
+  // Stage 6, products of the upper half (signed) and lower half by r1
+  // The lower product keeps only its bits 31:16, which is all the sum needs.
+  logic [1:0][31:0] s6_high;
+  logic [1:0][15:0] s6_low;
+  logic             s6_e;
+  logic             s6_toggle;
 
   always_ff @(posedge pipe_clk) begin
-    s6_x <= s5_e ? x_product[47:23] : {x_product[47], x_product[47:24]};
-    s6_y <= s5_e ? y_product[47:23] : {y_product[47], y_product[47:24]};
+    for (int axis = 0; axis < 2; axis++) begin
+      s6_high[axis] <= {s5_upper_high[axis], 8'd0} + {{8{s5_upper_low[axis][23]}}, s5_upper_low[axis]};
+      s6_low[axis] <= 16'((25'(s5_lower_high[axis]) + 25'(s5_lower_low[axis])) >> 8);
+    end
+    s6_e <= s5_e;
     s6_toggle <= s5_toggle;
   end
 
-  // Stage 7, y clamp and tap-row slots
+  // Stage 7, sum and shift by 24 - e
+  // The 48-bit product is {s6_high + s6_low, lower bits}, and bits 47:23 come from the sum alone.
+  logic [1:0][31:0]   product_upper;
+  logic [1:0][24:0]   shifted;
+  logic signed [24:0] s7_x;
+  logic signed [24:0] s7_y;
+  logic               s7_toggle;
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      product_upper[axis] = s6_high[axis] + {16'd0, s6_low[axis]};
+      shifted[axis] = s6_e ? product_upper[axis][31:7] : {product_upper[axis][31], product_upper[axis][31:8]};
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    s7_x <= shifted[0];
+    s7_y <= shifted[1];
+    s7_toggle <= s6_toggle;
+  end
+
+  // Stage 8, y clamp and tap-row slots
   logic signed [24:0] y_low;
   logic signed [24:0] y_high;
   logic signed [24:0] y_clamped;
@@ -199,9 +236,9 @@ module warp_divide (
   logic [3:0]         odd_slot;
   logic [3:0]         even_slot;
 
-  assign y_low = bound_low[s6_toggle];
-  assign y_high = bound_high[s6_toggle];
-  assign y_clamped = (s6_y < y_low) ? y_low : ((s6_y > y_high) ? y_high : s6_y);
+  assign y_low = bound_low[s7_toggle];
+  assign y_high = bound_high[s7_toggle];
+  assign y_clamped = (s7_y < y_low) ? y_low : ((s7_y > y_high) ? y_high : s7_y);
 
   // With y odd the even tap row is y + 1, in the next pair. At y = -1 the increment wraps
   // the pair index to 0, which is row 0's pair.
@@ -219,7 +256,7 @@ module warp_divide (
   );
 
   always_ff @(posedge pipe_clk) begin
-    divided_x <= s6_x;
+    divided_x <= s7_x;
     divided_y <= y_clamped;
     slot_odd <= odd_slot;
     slot_even <= even_slot;
