@@ -99,7 +99,7 @@ A row whose test does not exist yet says so.
      - medium
      - The workload runs the full 1280-pixel width (ten strips, eight inner),
        8 block rows.
-     - ``+test=workload``, ``FIGURE cycles_per_kpixel``, expected about 1,284.
+     - ``+test=workload``, ``FIGURE cycles_per_kpixel``: expected about 1,370, measured 1,353 at 7 blocks.
    * - DR-10
      - The sky130 memory has one write enable per byte, so writing a 6-bit
        weight through the bit mask also overwrote its neighbours on sky130

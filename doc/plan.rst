@@ -27,7 +27,7 @@ most 80 x 64 = 5120 blocks. The IR source frame is ``SW`` x ``SH`` pixels
 ``SRC_BASE``. Only the low 14 bits of an IR pixel are used.
 
 The frame is worked in strips of ``S = STRIP_BLOCKS`` output block columns
-(a synthesis parameter, 7 to 10, 8 as built). Strip ``k`` owns block columns
+(a synthesis parameter, 7 to 10, 7 as built). Strip ``k`` owns block columns
 ``k*S`` to ``min(k*S+S, WB) - 1``. It also processes one halo block on each
 side where the frame has one, so its processed block columns run from
 ``pb0 = max(0, k*S - 1)`` to ``pb1 - 1`` with ``pb1 = min(WB, k*S + S + 1)``.
@@ -40,9 +40,10 @@ SV pixel. The SV input delivers exactly these pixels in this order, halo
 columns included. The fused output carries only owned columns, in the same
 order (strip, row, column).
 
-For example, a 1280-pixel frame at ``S = 8`` has ten strips. Strip 0 processes
-blocks 0 to 8 (144 pixels a row, no left halo), strips 1 to 8 process 160
-pixels a row, and strip 9 processes blocks 71 to 79 (144 pixels).
+For example, a 1280-pixel frame at ``S = 7`` has twelve strips. Strip 0
+processes blocks 0 to 7 (128 pixels a row, no left halo), strips 1 to 10
+process 144 pixels a row, and strip 11 owns blocks 77 to 79 and processes
+blocks 76 to 79 (64 pixels).
 
 Warp
 ====
@@ -190,6 +191,35 @@ with about 4 pixels to spare. A processed row brings 1.1 new source rows at
 scale 1.1, so a row change needs up to 2 rows of 56 beats. Four bursts are
 kept outstanding, which covers a frame-store latency of about 60 cycles at 10
 blocks.
+
+Number formats
+==============
+
+Every datapath value and its format. ``Qm.n`` is two's complement with ``n``
+fraction bits unless it is marked unsigned.
+
+=====================================  =========================  ============
+value                                  format                     bits
+=====================================  =========================  ============
+``H0`` to ``H5``, ``x'``, ``y'``       Q15.16                     32
+``H6`` to ``H8``, ``w'``, ``wc``       Q1.30                      32
+``m``                                  unsigned Q1.30             31
+``r0`` (seed)                          unsigned Q0.16             16
+``t``, ``r1``                          unsigned Q1.16             17
+``xq``, ``yq``, ``ylo``, ``yhi``       Q16.8                      25
+``rlo``, ``rhi``, ``x0``               integer                    12
+``fx``, ``fy``                         unsigned Q0.8              8
+IR pixel, tap, sample ``ir``           unsigned integer           14
+SV pixel, output pixel                 unsigned integer           16
+``li``, ``ls``, ``g``, means           unsigned integer           8
+``Si``, ``Ss``                         unsigned integer           16
+``Qi``, ``Qs``                         unsigned integer           24
+``vi``, ``vs``                         unsigned integer           16
+``p``, ``q``, weights                  unsigned integer           6
+``a``, ``ma``                          Q4.8, held to +-4095       13
+``b``, ``mb``                          Q13.8                      22
+``U``                                  unsigned Q6.10             16
+=====================================  =========================  ============
 
 Statistics
 ==========
@@ -417,12 +447,18 @@ instance               use                                     capacity
 Throughput
 ==========
 
-At one pixel a cycle an inner strip of 8 blocks processes 160 pixels for 128
-output, 1.25 cycles an output pixel. A 1280 x 1024 frame processes
-(2 x 144 + 8 x 160) x 1024 = 1,605,632 pixels and with ten ring refills of
-about 1,100 cycles takes about 1,617,000 of the 2,000,000 cycles at 60 Hz
-(81%).
-The workload run is that frame's width with 8 block rows: 200,704 processed
-pixels, about 10,000 cycles of refills and about 2,900 cycles of drain, so we
-expect about 213,600 cycles for 163,840 output pixels, about 1,300 cycles per
-1000 pixels, against the specification's bound of 1525.
+At one pixel a cycle an inner strip of 7 blocks processes 144 pixels for 112
+output, 1.29 cycles an output pixel. A 1280 x 1024 frame processes
+(128 + 10 x 144 + 64) x 1024 = 1,671,168 pixels and with twelve ring refills
+of about 1,100 cycles takes about 1,684,000 of the 2,000,000 cycles at 60 Hz
+(84%).
+
+The workload run is that frame's width with 8 block rows: 208,896 processed
+pixels, up to about 13,000 cycles of refills and about 2,900 cycles of drain,
+so we expect at most about 225,000 cycles for 163,840 output pixels, about
+1,370 cycles per 1000 pixels, against the specification's bound of 1525.
+At 8 blocks the same frame measured 1,306 (run 003).
+
+The strip width was chosen by size: synthesis at 7, 8 and 10 blocks gave
+43,407, 43,649 and 44,274 cells (run 002), and 7 comes nearest to the planned
+31,000.

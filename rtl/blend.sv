@@ -4,7 +4,7 @@
 // the filter for the row after. The mix is formed in five pipeline stages that
 // advance whenever the output skid register is empty.
 module blend #(
-    parameter int STRIP_BLOCKS = 8
+    parameter int STRIP_BLOCKS = 7
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -5,7 +5,7 @@
 // raw weight while the next block accumulates. The guide and raw weight then
 // go to the statistics memory, which takes them at once.
 module block_stats #(
-    parameter int STRIP_BLOCKS = 8
+    parameter int STRIP_BLOCKS = 7
 ) (
     input  logic        clk,
     input  logic        rst_n,

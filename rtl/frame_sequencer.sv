@@ -4,7 +4,7 @@
 // bounds into a two-row queue. The issue side loads the stepper from the queue and issues
 // a pixel whenever the head row's source rows are resident in the ring and a sample credit is free.
 module frame_sequencer #(
-  parameter int STRIP_BLOCKS = 8
+  parameter int STRIP_BLOCKS = 7
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -2,7 +2,7 @@
 // feed the warp front and the back half, which run on the core clock from
 // the synchronized core reset.
 module fusion_blender #(
-  parameter int STRIP_BLOCKS = 8
+  parameter int STRIP_BLOCKS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -6,7 +6,7 @@
 // filtered blocks and damps the result by read-modify-write of the weight
 // memory. One multiplier and one divider serve every step.
 module guided_filter #(
-    parameter int STRIP_BLOCKS = 8
+    parameter int STRIP_BLOCKS = 7
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -5,7 +5,7 @@
 // for a block's last pixel, when the previous block row's coefficients are
 // done, because that block's statistics overwrite the row before it.
 module pixel_join #(
-    parameter int STRIP_BLOCKS = 8
+    parameter int STRIP_BLOCKS = 7
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Warp front: IR samples in processing order, fetched, warped and interpolated
 module warp_front #(
-  parameter int STRIP_BLOCKS = 8
+  parameter int STRIP_BLOCKS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
