@@ -32,6 +32,11 @@ read_rtl -top $design {*}$sources
 # Constraints
 read_sdc -read_dir /opt/signoff $func_sdc
 
+# Aim short of the period
+# Synthesis otherwise spends every spare picosecond of a stage on area, which leaves nothing for
+# the clock tree, wires and OCV that the estimate does not see.
+set_layout_estimate -figures {aim 0.92}
+
 synthesize -stages $out/stages
 
 report_results > $out/results.txt
