@@ -8,6 +8,7 @@ include flow/flow.mk
 include tools/sky130.mk
 include checks/compare.mk
 include tb/Makefile.inc
+include checks/checks.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8

@@ -1,7 +1,7 @@
 # Spoils a stitched netlist for the scan flush, which must then fail on chains 1, 2 and 5
-# First links of chains 1 and 2 exchanged
-s/\.SCD(scan_in_buffered_1)/.SCD(scan_in_swapped)/
-s/\.SCD(scan_in_buffered_2)/.SCD(scan_in_buffered_1)/
-s/\.SCD(scan_in_swapped)/.SCD(scan_in_buffered_2)/
-# Chain 5 cut at its input buffer
-/ scan_in_buffer_5 (/s/\.A(scan_in\[5\])/.A(1'b0)/
+# Chains 1 and 2 fed from each other's scan input
+s/\.\([A-Z0-9_]*\)(scan_in\[1\])/.\1(scan_in_swapped)/
+s/\.\([A-Z0-9_]*\)(scan_in\[2\])/.\1(scan_in[1])/
+s/\.\([A-Z0-9_]*\)(scan_in_swapped)/.\1(scan_in[2])/
+# Chain 5 cut at its scan input
+s/\.\([A-Z0-9_]*\)(scan_in\[5\])/.\1(1'b0)/
