@@ -23,6 +23,8 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 EQUIV_THREADS ?= 8
 EQUIV_WALL ?= 3600
+EQUIV_RTL_TEMPLATE = tools/eqcheck_rtl.yaml
+EQUIV_LAYOUT_TEMPLATE = tools/eqcheck_layout.yaml
 
 # Each is one shell command. The checker refuses linked paths and inputs in its own folder, so
 # a job runs in the real folder with its inputs one level down.
@@ -37,11 +39,14 @@ EQUIV_JOB = cp $(3) $(2)/in/ && \
 EQUIV_RTL = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/netlist.v && cp -r $(2) $(3)/in/stages && \
 	$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(4),--lib $(lib)) --findings $(3)/findings.txt \
 		-o $(3)/in/reference.v -f $(RTL_LIST) > $(3)/reference.log 2>&1 && \
-	$(call EQUIV_JOB,tools/eqcheck_rtl.yaml,$(3),$(4))
+	$(call EQUIV_JOB,$(EQUIV_RTL_TEMPLATE),$(3),$(4))
 
 # $(call EQUIV_LAYOUT,synthesized netlist,layout netlist,folder,liberty files)
 EQUIV_LAYOUT = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp $(2) $(3)/in/netlist.v && \
-	$(call EQUIV_JOB,tools/eqcheck_layout.yaml,$(3),$(4))
+	$(call EQUIV_JOB,$(EQUIV_LAYOUT_TEMPLATE),$(3),$(4))
+
+# $(call EQUIV_VERDICT,folder)
+EQUIV_VERDICT = grep Verdict $(1)/run.log | cut -c1-240
 
 # $(call EQUIV_DIFFERS,folder): true only if the job found a difference, not if it could not decide
 EQUIV_DIFFERS = grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/run.log
