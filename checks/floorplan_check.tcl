@@ -1,6 +1,7 @@
 # Floorplan and scan targets, held against a DEF of the layout
-# CHECK_DEF names the DEF. CHECK_STAGE is floorplan (after the scan swap: utilization) or placed
-# (after detailed placement: keep-outs and scan chains). Either way macros, pins and layers are checked.
+# CHECK_DEF names the DEF. CHECK_STAGE is floorplan (after the scan swap: utilization), placed
+# (after detailed placement: keep-outs and scan chains) or routed (the same, and signal wiring).
+# Either way macros, pins and layers are checked.
 source flow/settings.tcl
 
 set failures 0
@@ -18,7 +19,7 @@ foreach name {CHECK_DEF CHECK_STAGE} {
     if {![info exists ::env($name)]} { puts "FAIL $name is not set"; exit 1 }
 }
 set stage $::env(CHECK_STAGE)
-if {$stage ni {floorplan placed}} { puts "FAIL CHECK_STAGE is '$stage'"; exit 1 }
+if {$stage ni {floorplan placed routed}} { puts "FAIL CHECK_STAGE is '$stage'"; exit 1 }
 if {![file exists $::env(CHECK_DEF)]} { puts "FAIL no DEF at $::env(CHECK_DEF)"; exit 1 }
 
 read_lef $tech_lef
@@ -175,25 +176,51 @@ foreach net [$block getNets] {
 }
 verdict "signal pins on Metal1 to Metal5, nothing on TopMetal2" [lsort -unique $problems]
 
+# Signal wiring, read from the DEF's NETS section
+if {$stage eq "routed"} {
+    set problems {}
+    set wired 0
+    set source [open $::env(CHECK_DEF)]
+    set section ""
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*(SPECIALNETS|NETS)\s+\d+} $line -> name]} { set section $name; continue }
+        if {[regexp {^\s*END\s+(SPECIALNETS|NETS)} $line]} { set section ""; continue }
+        if {$section ne "NETS"} continue
+        foreach layer [regexp -all -inline {\m(?:Metal\d|TopMetal\d)\M} $line] {
+            incr wired
+            if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} { lappend problems "a signal wire on $layer: [string trim $line]" }
+        }
+    }
+    close $source
+    if {!$wired} { lappend problems "the DEF holds no signal wiring" }
+    verdict "signal wiring on Metal1 to Metal5" [lrange $problems 0 19]
+}
+
 # Scan chains
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
     set scan_masters [dict values $scan_twins]
     set problems {}
 
-    proc loads_of {net} {
+    # Loads behind buffers, delay cells and the inverter pairs of timing repair, each with the
+    # count of inversions on its way
+    proc loads_of {net {inversions 0}} {
         set found {}
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 set out [$inst findITerm X]
-                if {[$out getNet] ne "NULL"} { lappend found {*}[loads_of [$out getNet]] }
+                if {[$out getNet] ne "NULL"} { lappend found {*}[loads_of [$out getNet] $inversions] }
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set out [$inst findITerm Y]
+                if {[$out getNet] ne "NULL"} { lappend found {*}[loads_of [$out getNet] [expr {$inversions + 1}]] }
             } else {
-                lappend found [list $inst $pin]
+                lappend found [list $inst $pin $inversions]
             }
         }
-        foreach bterm [$net getBTerms] { lappend found [list port [$bterm getName]] }
+        foreach bterm [$net getBTerms] { lappend found [list port [$bterm getName] $inversions] }
         return $found
     }
 
@@ -228,6 +255,7 @@ if {$stage eq "placed"} {
                 break
             }
             set inst [lindex $next 0 0]
+            if {[lindex $next 0 2] % 2} { lappend problems "chain $index inverts ahead of [plain [$inst getName]]" }
             if {[dict exists $chained [$inst getName]]} { lappend problems "chain $index meets [plain [$inst getName]] twice"; break }
             dict set chained [$inst getName] $index
             set flop_clock [clock_port $inst]

@@ -51,3 +51,34 @@ proc run_hook {stage} {
         source $::env(FLOW_HOOKS)/$stage.tcl
     }
 }
+
+# Port budgets count from the tree's mean arrival once it is built, so the constraints are read
+# again with clock_tree_built set.
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+proc report_clock_tree {stage corners} {
+    set file $::report_dir/$stage.clocks.txt
+    set channel [open $file w]
+    foreach corner $corners {
+        puts $channel "corner $corner"
+        close $channel
+        # A session with one corner knows it by no name
+        set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        report_clock_latency {*}$scene -digits 3 >> $file
+        report_clock_skew {*}$scene -digits 3 >> $file
+        set channel [open $file a]
+    }
+    close $channel
+}
+
+proc report_hold {stage} {
+    set file $::report_dir/$stage.hold.txt
+    report_worst_slack -min > $file
+    report_tns -min >> $file
+    report_checks -path_delay min -group_path_count 10 -format end >> $file
+    report_checks -path_delay min -group_path_count 3 >> $file
+}

@@ -10,10 +10,13 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOW_SDC = constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 PLACED_DEF = $(FLOW_BUILD)/detail_place.def
+ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+export ECO_SPEF_DIR
 
 .PHONY: synth floorplan scan_swap pdn global_place scan_stitch detail_place place \
-	ci-flow ci-checks image early eqcheck eqcheck-rtl eqcheck-bad \
-	check-floorplan check-floorplan-bad
+	cts repair global_route fill detail_route route \
+	ci-flow ci-checks ci-flow-bad-sdc image image-routed gds views timing-shift timing-corners eco power-sources ir-drop \
+	early equiv equiv-rtl equiv-bad check-floorplan check-floorplan-bad check-routed
 
 # A stage runs again only when the contents of its inputs differ from those of its last
 # successful run, or its output is gone. $(call stage,name,inputs,output,command,versions)
@@ -34,7 +37,7 @@ endef
 layout_stage = $(call stage,$(1),flow/$(1).tcl $(FLOW_COMMON) $(FLOW_SDC) $(wildcard $(FLOW_HOOKS)/$(1).tcl) $(2),$(FLOW_BUILD)/$(1).odb,$(call PNR_RUN,flow/$(1).tcl,$(FLOW_BUILD)/logs/$(1).log),$(PNR_VERSION))
 
 synth:
-	$(call stage,synth,$(SYNTH_SCRIPT) $(FLOW_COMMON) $(FLOW_SDC) $(RTL_LIST) $$(grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)),$(FLOW_BUILD)/synth/$(DESIGN).v,$(call SYNTH_RUN,$(FLOW_BUILD)/logs/synth.log),$(SYNTH_VERSION))
+	$(call stage,synth,$(SYNTH_SCRIPT) flow/settings.tcl $(FLOW_SDC) $(RTL_LIST) $$(grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)),$(FLOW_BUILD)/synth/$(DESIGN).v,$(call SYNTH_RUN,$(FLOW_BUILD)/logs/synth.log),$(SYNTH_VERSION))
 
 floorplan: synth
 	$(call layout_stage,floorplan,$(FLOW_BUILD)/synth/$(DESIGN).v)
@@ -56,6 +59,23 @@ detail_place: scan_stitch
 
 place: detail_place
 
+cts: detail_place
+	$(call layout_stage,cts,$(FLOW_BUILD)/detail_place.odb)
+
+repair: cts
+	$(call layout_stage,repair,$(FLOW_BUILD)/cts.odb)
+
+global_route: repair
+	$(call layout_stage,global_route,$(FLOW_BUILD)/repair.odb)
+
+fill: global_route
+	$(call layout_stage,fill,$(FLOW_BUILD)/global_route.odb)
+
+detail_route: fill
+	$(call layout_stage,detail_route,$(FLOW_BUILD)/fill.odb)
+
+route: detail_route
+
 # Synthesis through global placement and stitching, with the constraint, macro and supply checks
 ci-flow: ci-checks
 
@@ -67,31 +87,108 @@ ci-checks: scan_stitch
 		[ $$status -eq 0 ] || exit 1; \
 	done
 
-# Layout picture from the placed DEF
+# The same checks on a spoiled copy of the functional constraints, which must fail
+ci-flow-bad-sdc: scan_stitch
+	sed -f tests/cases/func_bad_sdc.sed constraints/func.sdc > $(FLOW_BUILD)/func_bad.sdc
+	@if CHECK_SDC=$(FLOW_BUILD)/func_bad.sdc $(call PNR_RUN,flow/ci_checks.tcl,$(FLOW_BUILD)/logs/ci_checks_bad.log); then \
+		echo "the ci checks passed spoiled constraints"; exit 1; fi
+	@grep -q "^FAIL constraint queries that match nothing" $(FLOW_BUILD)/logs/ci_checks_bad.log && \
+		grep -q "^FAIL unconstrained endpoints" $(FLOW_BUILD)/logs/ci_checks_bad.log || \
+		{ echo "the ci checks failed for another reason:"; tail -n 20 $(FLOW_BUILD)/logs/ci_checks_bad.log; exit 1; }
+	@grep -A3 "^FAIL" $(FLOW_BUILD)/logs/ci_checks_bad.log
+	@echo "the spoiled constraints fail as they should"
+
+# Layout pictures from the placed and the routed DEF
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
+
 image: place
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/image.log; exit 1; }
-	@echo "image: $(FLOW_BUILD)/$(DESIGN).png"
+	IMAGE_STAGE=detail_place $(IMAGE) > $(FLOW_BUILD)/logs/image.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/image.log; exit 1; }
+	@echo "image: $(FLOW_BUILD)/$(DESIGN)_detail_place.png"
+
+image-routed: route
+	IMAGE_STAGE=detail_route $(IMAGE) > $(FLOW_BUILD)/logs/image_routed.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/image_routed.log; exit 1; }
+	@echo "image: $(FLOW_BUILD)/$(DESIGN)_detail_route.png"
+
+# Kit files, from the settings
+kit_files = $(shell echo 'source flow/settings.tcl; puts $(1)' | tclsh)
+SLOW_LIBS = $(call kit_files,[concat [dict get $$cell_libs slow] [dict get $$macro_libs slow]])
+LAYOUT_LEFS = $(call kit_files,[concat $$tech_lef $$cell_lef $$macro_lefs])
+LAYOUT_GDS = $(call kit_files,[concat $$cell_gds $$macro_gds])
+LAYER_TECH = $(call kit_files,$$layer_tech)
+LAYER_MAP = $(call kit_files,$$layer_map)
+
+# GDS: the routed DEF merged with the cells' layouts
+ROUTED_DEF = $(FLOW_BUILD)/detail_route.def
+GDS = $(FLOW_BUILD)/$(DESIGN).gds
+KLAYOUT ?= klayout
+
+gds: route
+	$(call stage,gds,flow/gds.py $(ROUTED_DEF) $(LAYOUT_LEFS) $(LAYOUT_GDS) $(LAYER_TECH) $(LAYER_MAP),$(GDS),\
+		$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(ROUTED_DEF) -rd out_file=$(GDS) \
+		-rd tech_file=$(LAYER_TECH) -rd layer_map=$(LAYER_MAP) -rd lef_files="$(LAYOUT_LEFS)" \
+		-rd gds_files="$(LAYOUT_GDS)" > $(FLOW_BUILD)/logs/gds.log 2>&1,$$($(KLAYOUT) -v))
+	@tail -n 1 $(FLOW_BUILD)/logs/gds.log
+
+# Views for the next level: LEF, netlist, constraints and parasitics, then one timing model a
+# corner, each in a session of its own
+VIEW_CORNERS = slow typ fast
+
+views: route
+	$(call stage,views,flow/views.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/detail_route.odb,$(FLOW_BUILD)/views/$(DESIGN)_fast.lib,\
+		$(call PNR_RUN,flow/views.tcl,$(FLOW_BUILD)/logs/views.log) && \
+		$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call PNR_RUN,flow/views.tcl,$(FLOW_BUILD)/logs/views_$(corner).log) &&) true,$(PNR_VERSION))
+	@ls $(FLOW_BUILD)/views
+
+# Timing of the routed block in scan shift, which the flow's own reports leave out
+timing-shift: route
+	$(call PNR_RUN,flow/shift_timing.tcl,$(FLOW_BUILD)/logs/shift_timing.log) || { tail -n 20 $(FLOW_BUILD)/logs/shift_timing.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/shift.summary.txt
+
+# Functional timing and clock trees of the routed block at each corner
+TIMING_CORNERS = slow typ fast
+
+timing-corners: route
+	@$(foreach corner,$(TIMING_CORNERS),TIMING_CORNER=$(corner) $(call PNR_RUN,flow/corner_timing.tcl,$(FLOW_BUILD)/logs/corner_timing_$(corner).log) || { tail -n 20 $(FLOW_BUILD)/logs/corner_timing_$(corner).log; exit 1; };)
+	@for corner in $(TIMING_CORNERS); do echo "corner $$corner"; cat $(FLOW_BUILD)/reports/corner_$$corner.summary.txt; done
+
+# Last repairs on the routed block, on sign-off's parasitics where they exist
+eco: route
+	$(call layout_stage,eco,$(FLOW_BUILD)/detail_route.odb $(wildcard $(ECO_SPEF_DIR)/*.spef))
+
+# Feed points of the chip's straps for the drop analysis. They replace the end of the sign-off
+# configuration, from the line that names this target, which must stay last.
+power-sources: route
+	$(call PNR_RUN,flow/power_sources.tcl,$(FLOW_BUILD)/logs/power_sources.log) || { tail -n 20 $(FLOW_BUILD)/logs/power_sources.log; exit 1; }
+	@grep -q '^# Sources written by flow/power_sources.tcl' $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) has no sources line"; exit 1; }
+	{ sed '/^# Sources written by flow\/power_sources.tcl/,$$d' $(SIGNOFF_CONFIG); cat $(FLOW_BUILD)/power_sources.toml; } > $(FLOW_BUILD)/signoff.toml
+	signoff validate $(FLOW_BUILD)/signoff.toml && cp $(FLOW_BUILD)/signoff.toml $(SIGNOFF_CONFIG)
+
+# Drop estimate at a flat toggle rate, from the same feed points
+ir-drop: power-sources
+	$(call PNR_RUN,flow/ir_drop.tcl,$(FLOW_BUILD)/logs/ir_drop.log) || { tail -n 20 $(FLOW_BUILD)/logs/ir_drop.log; exit 1; }
+	@grep -iE "net|worst|average|drop" $(FLOW_BUILD)/reports/ir.summary.txt
 
 # Equivalence in two steps: the synthesized netlist against the RTL, which is slow and runs
-# again only when either changes, then the placed netlist, scan held off, against the synthesized one
-SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts [concat [dict get $$cell_libs slow] [dict get $$macro_libs slow]]' | tclsh)
+# again only when either changes, then the routed netlist, scan held off, against the synthesized one
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(DESIGN).v
+FUNC_NETLIST = $(FLOW_BUILD)/func/$(DESIGN).v
 
-eqcheck-rtl: synth
-	$(call stage,eqcheck_rtl,$(SYNTH_NETLIST) $(RTL_LIST) $$(grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)) tools/eqcheck_rtl.yaml,$(FLOW_BUILD)/eqcheck_rtl/run.log,{ $(call EQUIV_RTL,$(SYNTH_NETLIST),$(FLOW_BUILD)/synth/stages,$(FLOW_BUILD)/eqcheck_rtl,$(SLOW_LIBS)); } > $(FLOW_BUILD)/logs/eqcheck_rtl.log 2>&1,$(SYNTH_VERSION))
-	@grep Verdict $(FLOW_BUILD)/eqcheck_rtl/run.log | cut -c1-240
+equiv-rtl: synth
+	$(call stage,equiv_rtl,$(SYNTH_NETLIST) $(RTL_LIST) $$(grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)) $(EQUIV_RTL_TEMPLATE),$(FLOW_BUILD)/equiv_rtl/run.log,{ $(call EQUIV_RTL,$(SYNTH_NETLIST),$(FLOW_BUILD)/synth/stages,$(FLOW_BUILD)/equiv_rtl,$(SLOW_LIBS)); } > $(FLOW_BUILD)/logs/equiv_rtl.log 2>&1,$(SYNTH_VERSION))
+	@$(call EQUIV_VERDICT,$(FLOW_BUILD)/equiv_rtl)
 
-eqcheck: eqcheck-rtl place
+$(FUNC_NETLIST): route
 	$(call PNR_RUN,flow/func_netlist.tcl,$(FLOW_BUILD)/logs/func_netlist.log)
-	$(call EQUIV_LAYOUT,$(SYNTH_NETLIST),$(FLOW_BUILD)/func/$(DESIGN).v,$(FLOW_BUILD)/eqcheck,$(SLOW_LIBS))
+
+equiv: equiv-rtl $(FUNC_NETLIST)
+	$(call EQUIV_LAYOUT,$(SYNTH_NETLIST),$(FUNC_NETLIST),$(FLOW_BUILD)/equiv,$(SLOW_LIBS))
 
 # The layout step on a netlist with one inverter made a buffer, which must fail
-eqcheck-bad: place
-	$(call PNR_RUN,flow/func_netlist.tcl,$(FLOW_BUILD)/logs/func_netlist.log)
-	sed -f tests/cases/netlist_bad.sed $(FLOW_BUILD)/func/$(DESIGN).v > $(FLOW_BUILD)/func/$(DESIGN)_bad.v
-	@if $(call EQUIV_LAYOUT,$(SYNTH_NETLIST),$(FLOW_BUILD)/func/$(DESIGN)_bad.v,$(FLOW_BUILD)/eqcheck_bad,$(SLOW_LIBS)); then \
+equiv-bad: $(FUNC_NETLIST)
+	sed -f tests/cases/netlist_bad.sed $(FUNC_NETLIST) > $(FLOW_BUILD)/func/$(DESIGN)_bad.v
+	@if $(call EQUIV_LAYOUT,$(SYNTH_NETLIST),$(FLOW_BUILD)/func/$(DESIGN)_bad.v,$(FLOW_BUILD)/equiv_bad,$(SLOW_LIBS)); then \
 		echo "the equivalence check passed a spoiled netlist"; exit 1; fi
-	@$(call EQUIV_DIFFERS,$(FLOW_BUILD)/eqcheck_bad) || { echo "the spoiled netlist was not judged"; exit 1; }
+	@$(call EQUIV_DIFFERS,$(FLOW_BUILD)/equiv_bad) || { echo "the spoiled netlist was not judged"; exit 1; }
 	@echo "the spoiled netlist fails as it should"
 
 # Constraints and taps against the specification, on the placed DEF
@@ -104,6 +201,9 @@ FLOORPLAN_CHECK = openroad -no_splash -exit checks/floorplan_check.tcl
 check-floorplan: place
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_BUILD)/scan_swap.def $(FLOORPLAN_CHECK)
 	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
+
+check-routed: route
+	CHECK_STAGE=routed CHECK_DEF=$(ROUTED_DEF) $(FLOORPLAN_CHECK)
 
 check-floorplan-bad: place
 	sed -f tests/cases/floorplan_bad.sed $(PLACED_DEF) > $(FLOW_BUILD)/floorplan_bad.def

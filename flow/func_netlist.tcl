@@ -1,8 +1,8 @@
-# Functional netlist: the placed netlist with the scan outputs tied low, as the RTL has them,
+# Functional netlist: the routed netlist with the scan outputs tied low, as the RTL has them,
 # for the equivalence check
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage detail_place
+open_stage detail_route
 set block [ord::get_db_block]
 set tie [[ord::get_db] findMaster sg13g2_tielo]
 foreach bterm [$block getBTerms] {
@@ -15,4 +15,4 @@ foreach bterm [$block getBTerms] {
     [$cell findITerm L_LO] connect $net
 }
 file mkdir $build_dir/func
-write_verilog $build_dir/func/$design.v
+write_verilog -remove_cells $fill_cells $build_dir/func/$design.v

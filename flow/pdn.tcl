@@ -14,15 +14,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Metal5 straps over the cells would stop the rails' via stacks to TopMetal1 beneath the other
-# supply's strap, which the grid generator cannot repair, so Metal5 carries only the ring and the SRAM grid.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers $ring_layers -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal5 -width $core_strap_width -pitch $core_strap_pitch \
+    -offset $core_strap_offset -spacing $core_strap_spacing -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
     -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A rail and the strap over it overlap along the whole core, so the cuts between them are
+# split to one every 9.6 um. A full array would wall off the vertical tracks on Metal2 and Metal4.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 9.6 Metal3 9.6 Metal4 9.6}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
 # Metal5 straps cross the SRAMs' Metal4 supply pins.

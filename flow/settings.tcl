@@ -98,9 +98,57 @@ set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 75.6
 set strap_offset 13.6
+# Metal5 runs east-west like the rails, and a strap blocks the via stacks from the rails near
+# it to TopMetal1. So each strap lies on a rail of its own net (VDD on odd row edges, VSS on
+# even ones) and feeds that rail directly. The straps stay under 1.4 um, above which a via to
+# them needs two cuts.
+set core_strap_width 1.2
+set core_strap_pitch [expr {22 * $row_height}]
+set core_strap_offset [expr {5 * $row_height - $core_strap_width / 2}]
+set core_strap_spacing [expr {11 * $row_height - $core_strap_width}]
 set sram_strap_width 2.2
 set sram_strap_pitch 40.0
 set sram_strap_offset 10.0
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# The cells' fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. The
+# builder spends skew on timing unless bounded; half the 0.6 ns limit leaves room for routing.
+set cts_cluster_size 8
+set cts_max_skew 0.3
+
+# Timing repair
+# Hold into the SRAMs needs 0.1 ns of margin to survive extraction.
+set setup_margin 0.05
+set hold_margin 0.1
+# On sign-off's own parasitics a small margin is enough, and 0.1 ns there pads hundreds of
+# paths that already meet.
+set eco_hold_margin 0.03
+set repair_corners {slow fast}
+
+# Global routing
+# Metal2 and Metal3 carry most pin access, so they are derated most.
+set layer_adjustments {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Fill cells only: decap cells break Metal1 spacing at the cell edges on this kit.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+
+# Chip supply
+# The chip's TopMetal2 straps, which feed the block's TopMetal1 straps where they cross, run
+# east-west every 150 um for each net, VSS halfway between two VDD straps.
+set chip_strap_pitch 150.0
+set chip_strap_offset 75.0
+set supply_volts 1.2
+# Toggle rate of the drop estimate, in the absence of the workload's activity
+set estimate_activity 0.2
+
+# Stream-out
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds [lmap master $macro_masters { string cat $sram_dir/gds/$master.gds }]
+set layer_tech $platform_dir/sg13g2.lyt
+set layer_map $platform_dir/sg13g2.map

@@ -1,0 +1,44 @@
+# Hand-off views of the routed block
+# With VIEW_CORNER set, this writes that corner's timing model, in a session that loads only
+# that corner: with several loaded, a fast view took the slow clock-to-output. Without it, the
+# LEF, netlist, constraints and parasitics.
+source [file join [file dirname [info script]] common.tcl]
+
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+open_stage detail_route
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+
+if {$corner ne ""} {
+    load_libraries $corner
+
+    # A model that counts the board driver into every arc reads hold too well at the next level,
+    # so the constraints are read here without set_driving_cell.
+    set source [open $func_sdc]
+    set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
+    close $source
+    set view_sdc $view_dir/func_$corner.sdc
+    set copy [open $view_sdc w]
+    puts $copy [join $lines \n]
+    close $copy
+
+    set ::clock_tree_built 1
+    read_sdc $view_sdc
+    unset_case_analysis [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    read_spef $view_dir/$design.spef
+    write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+    exit
+}
+
+load_libraries slow
+read_tree_constraints
+write_abstract_lef $view_dir/$design.lef
+write_verilog -remove_cells $fill_cells $view_dir/$design.v
+write_sdc $view_dir/$design.sdc
+
+# The kit's flow has one extraction model, which the parasitics of every corner come from.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $view_dir/$design.spef
