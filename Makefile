@@ -52,3 +52,24 @@ xcheck:
 
 xcheck-bad:
 	tools/four_state_check.sh --bad
+
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+.PHONY: handoff signoff signoff-run own-checks
+handoff: gds views
+	@ls -l $(FLOW_BUILD)/$(DESIGN).gds $(FLOW_BUILD)/views
+
+# Whole sign-off from a clean checkout: layout to GDS, the ECO stage, the command and the own checks
+signoff: handoff eco signoff-run own-checks
+	@echo "signoff: the command and the own checks have run; the verdict is in build/signoff/$(DESIGN)/report.json"
+
+signoff-run:
+	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS)
+
+FINAL_NETLIST = $(FLOW_BUILD)/views/$(DESIGN).v
+
+own-checks: handoff
+	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) clock-tree top-metal check-routed
+	$(MAKE) sky130-equiv macro-map
+	$(MAKE) frame-compare IHP_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) xcheck tb-ring

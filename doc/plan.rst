@@ -432,6 +432,104 @@ eight chains, seven on ``clk`` and one on ``hclk``. Clock gates are
 statistics accumulator column, the register file and the pipeline registers of
 each unit.
 
+Floorplan
+=========
+
+The block is a rectangle of 3:2 whose core is sized from the synthesized cell
+area at 53% utilization (standard cells with their scan growth, 25,000 um2
+kept for the SRAM hold buffers, and the macros, over the core). For the
+current netlist:
+
+=====================================  ==================================
+figure                                 value
+=====================================  ==================================
+standard cells after synthesis         689,209 um2
+growth from the scan flip-flop swap    106,861 um2
+room for SRAM hold buffers             25,000 um2
+macros (4 x 150,650 + 6 x 150,102)     1,503,215 um2
+core                                   2565.12 x 1712.34 um (4.39 mm2)
+die (core plus 26.9 um and 26.5 um)    2618.88 x 1765.26 um
+utilization at the floorplan           52.3%
+=====================================  ==================================
+
+The margins hold the Metal5 and TopMetal1 core ring and are whole sites and
+rows from the die's corner, so tracks at zero offset line up with the sites.
+The north macro row must fit two banks, the statistics RAM and two 120 um gaps
+(2395 um), which the core width clears by 170 um.
+
+The macros follow the data flow. The fetch port and the line cache sit north.
+The four banks and the two filter memories form two rows, N1 flush with the
+north edge (R0, pins facing south) and N2 below it (MX, pins facing north), so
+both rows face a 150 um channel that holds the bank address and data
+registers, the interpolator and the filter's memory side. The 120 um gaps
+between the banks line up in N1 and N2 and are the only vertical routes into
+the channel, because Metal1 to Metal4 are blocked over the macros and Metal5
+runs east-west. The fetch pins sit above the N1 gap. The pixel delay memories
+form a 2 x 2 block in the south-east, S1 flush with the south edge (MX) and S2
+above it (R0), with a 120 um channel between them for the FIFO's registers.
+The south-west, free of macros, holds the clock entry, the AHB register file
+and the crossings by the west pins. Every macro has a 10 um keep-out.
+
+=================  =======  ==================================================
+port group         side     place
+=================  =======  ==================================================
+``fetch_*``        north    above the N1 gap between banks 0 and 1
+``sv_*``           west     between the south-east block and row N2
+``h*`` (AHB)       west     south of the SV pins
+``out_*``          east     between the south-east block and row N2
+``scan_*``,        south    west of the delay memories
+``test_mode``
+``clk``,           south    within 45 um of the south-west corner
+``rst_n``
+=================  =======  ==================================================
+
+Signals route on Metal1 to Metal5. Nothing is drawn on TopMetal2, which is the
+chip's.
+
+Power grid
+==========
+
+The standard-cell rails are on Metal1. Metal5 straps 1.2 um wide run
+east-west every 22 rows (83.16 um), each over a rail of its own net and joined
+to it by cuts every 9.6 um, so the rails' via stacks to TopMetal1 stay free.
+TopMetal1 straps 2.2 um wide run north-south every 75.6 um and are the block's
+supply pins. A ring on Metal5 and TopMetal1 surrounds the core, and Metal5
+straps every 40 um cross the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` (tied to
+``VDD``) and ``VSS!`` pins. The chip feeds each TopMetal1 strap where its own
+TopMetal2 straps cross it (``integration.rst``). The block is allowed 1.5% of
+the 3% drop limit, and the chip's grid the rest.
+
+Clocks
+======
+
+``clk`` enters at the south-west corner, beside the chip's clock root, while
+the cache banks and most flip-flops sit north. The tree's insertion delay must
+stay within 3.0 ns and its skew within 0.6 ns at every corner, to match the
+neighbours on that root. The budget is 1.2 ns for the trunk from the pin to a
+root near the die's centre and 1.5 ns below it. The tree uses clusters of at
+most 8 sinks (the cells' fanout limit) and is bounded to 0.3 ns of skew,
+leaving the rest for routing and variation. It reaches the north channel
+through the gaps of row N2 and never runs over a macro. ``hclk`` has its own
+tree in the south-west.
+
+Timing budgets
+==============
+
+At the slow corner (1.08 V, 125 C) with 5% variation and 0.25 ns of
+uncertainty a ``clk`` stage has 8.083 ns less the flip-flop's setup. The
+coordinate step loop (one 32-bit add and the restart multiplexer) must fit in
+one stage. A bank read takes 6.55 ns from the clock, 6.9 ns with variation,
+which leaves about 1.2 ns for wire, setup and skew, so the bank data pins feed
+a register placed at the pins with no logic in between. The SRAM inputs need
+about 1.1 ns of hold at slow and 0.42 ns at fast, against about 0.35 ns of
+clock-to-output, so delay cells are placed at those pins and repaired at the
+slow corner (finding DR-3). Port budgets count from the mean clock arrival at
+the registers: 4.2 ns on the fetch port, 3.3 ns on the SV input and the fused
+output, and 6.0 ns on AHB against ``hclk``, leaving 3.9 to 8.9 ns inside the
+block.
+
+The block is flat, so timing across a hierarchy does not apply.
+
 Memories
 ========
 
