@@ -7,10 +7,122 @@ read_constraints
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { expr {$value / double($::dbu)} }
+
+# Macro outlines with their halos
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$inst getName] \
+        [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+        [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+}
+
+proc macro_under {x1 y1 x2 y2} {
+    foreach macro $::macro_boxes {
+        lassign $macro name left bottom right top
+        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} { return $name }
+    }
+    return ""
+}
+
+# clk trunk
+# Buffers go on the straight line from the port to the die's centre. Each pair is joined by an
+# L of the router's choice, so each pair's bounding box must be clear of the macros.
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set start_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set start_y [microns [$core yMin]]
+set centre_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set centre_y [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set span [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
+set steps [expr {int(ceil($span / $cts_trunk_step))}]
+
+set trunk_master [[ord::get_db] findMaster $cts_trunk_buffer]
+set half_width [microns [expr {[$trunk_master getWidth] / 2}]]
+set half_height [microns [expr {[$trunk_master getHeight] / 2}]]
+
+set points {}
+for {set step 0} {$step <= $steps} {incr step} {
+    set x [expr {$start_x + ($centre_x - $start_x) * $step / $steps}]
+    set y [expr {$start_y + ($centre_y - $start_y) * $step / $steps}]
+    if {[llength $points]} {
+        lassign [lindex $points end] last_x last_y
+        set macro [macro_under [expr {min($x, $last_x)}] [expr {min($y, $last_y)}] \
+            [expr {max($x, $last_x)}] [expr {max($y, $last_y)}]]
+        if {$macro ne ""} { error "clk trunk step $step crosses $macro" }
+    }
+    lappend points [list $x $y]
+}
+
+# Each buffer goes in right after the port, so they are inserted from the root back
+set port_net [[$port getNet] getName]
+set trunk_insts {}
+foreach point [lreverse $points] {
+    lassign $point x y
+    set inst [insert_buffer -net $port_net -buffer_cell $cts_trunk_buffer -buffer_name clk_trunk -net_name clk_trunk \
+        -location [list [expr {$x - $half_width}] [expr {$y - $half_height}]]]
+    set trunk_insts [linsert $trunk_insts 0 [$block findInst [get_full_name $inst]]]
+}
+set trunk_nets [list $port_net]
+set step 0
+foreach inst $trunk_insts {
+    set name [expr {$step == $steps ? "clk_root" : "clk_trunk_$step"}]
+    $inst rename $name
+    [[$inst findITerm X] getNet] rename ${name}_out
+    lappend trunk_nets ${name}_out
+    incr step
+}
+set root_net [lindex $trunk_nets end]
+detailed_placement
+
+# Held so that neither the builder nor repair resizes, moves or removes them
+set report [open $report_dir/cts.trunk.txt w]
+puts $report [format "%-16s %-16s %9s %9s  %s" instance cell x y macro]
+foreach inst $trunk_insts {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    set box [$inst getBBox]
+    set macro [macro_under [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    puts $report [format "%-16s %-16s %9.2f %9.2f  %s" [$inst getName] $cts_trunk_buffer \
+        [microns [$box xMin]] [microns [$box yMin]] [expr {$macro eq "" ? "none" : $macro}]]
+    if {$macro ne ""} { error "clk trunk buffer [$inst getName] lies over $macro" }
+}
+close $report
+foreach net [lrange $trunk_nets 0 end-1] { set_dont_touch [get_nets $net] }
+
+# Nets behind clock gates get a tree only when listed
+proc gated_nets {net_name} {
+    set nets {}
+    foreach iterm [[$::block findNet $net_name] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni $::clock_gate_cells || [$iterm getIoType] ne "INPUT"} continue
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} { lappend nets [$output getName] {*}[gated_nets [$output getName]] }
+    }
+    return $nets
+}
+
+# Trees behind the gates are built first. Built in the same call as the trees above them, they
+# are not balanced against them (0.9 ns of skew on hclk, 1.5 ns on clk), so the second call counts
+# their latency in.
+set hclk_net [[[$block findBTerm hclk] getNet] getName]
+set gated [concat [gated_nets $root_net] [gated_nets $hclk_net]]
+clock_tree_synthesis -clk_nets $gated -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -clk_nets [list $root_net $hclk_net] -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
+
+# Trunk routing at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }
 
 estimate_parasitics -placement
 report_cts -out_file $report_dir/cts.tree.txt

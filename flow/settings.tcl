@@ -115,9 +115,16 @@ set place_density 0.60
 
 # Clock tree
 # The cells' fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. The
-# builder spends skew on timing unless bounded; half the 0.6 ns limit leaves room for routing.
+# builder spends skew on timing unless bounded. With the 5% derates the timer adds a tenth of the
+# insertion delay (about 0.2 ns) to the 0.6 ns skew limit, so the bound is a quarter of it.
 set cts_cluster_size 8
-set cts_max_skew 0.3
+set cts_max_skew 0.15
+# The clk port sits at the south-west corner, far from most sinks, so a trunk of strong buffers
+# takes the clock to a root at the die's centre and the builder works below that. A buffer every
+# 720 um (Manhattan) was 0.2 ns faster than one every 400 um, and its slew stays under 0.1 ns.
+set cts_trunk_buffer sg13g2_buf_16
+set cts_trunk_step 720.0
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # Timing repair
 # Hold into the SRAMs needs 0.1 ns of margin to survive extraction.
