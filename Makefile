@@ -13,10 +13,10 @@ include checks/checks.mk
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test ci model-test cases cases-check bench bench-full xcheck xcheck-bad
+.PHONY: help test ci model-test cases cases-check bench xcheck xcheck-bad
 
 help:
-	@echo "make test        the CI run: model, cases, bench and mutants, flow through placement with its checks"
+	@echo "make test        the CI run: model, cases, bench, coverage and mutants, flow through placement with its checks"
 	@echo "make signoff     every level from RTL to GDS, the sign-off command and the own checks"
 	@echo "make place       synthesis to detailed placement; make image for the picture"
 
@@ -40,11 +40,9 @@ cases-check:
 	@echo "cases: the committed files match the generator"
 
 # RTL, bench and mutants through the sign-off command
+# Coverage joins at RTL freeze
 bench:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-bench
-
-bench-full:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-bench
 
 # Four-state run: no control output unknown after reset
 xcheck:
