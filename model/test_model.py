@@ -439,7 +439,7 @@ def test_cases_deterministic_and_consistent():
 
     info = words("info.hex")
     phases = info[0]
-    assert info[1] == len(words("ir.hex")) and info[2] == 8
+    assert info[1] == len(words("ir.hex")) and info[2] == cases["small_ab"].get("strip_blocks", 8)
     per_phase = [info[3 + 4 * p:7 + 4 * p] for p in range(phases)]
     assert sum(writes for writes, _, _, _ in per_phase) == len(words("regs.hex"))
     assert sum(frames * sv for _, frames, sv, _ in per_phase) == len(words("sv.hex")) == summary["sv"]
@@ -460,7 +460,7 @@ def main():
         except Exception as error:
             failed += 1
             print(f"FAIL  {name}: {type(error).__name__}: {error}")
-    print(f"{len(tests) - failed} of {len(tests)} passed")
+    print(f"{len(tests) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
