@@ -47,7 +47,9 @@ A row whose test does not exist yet says so.
      - high
      - Delay cells at the macro pins, repaired at the slow corner. Constant
        macro pins are tied in the RTL wrappers.
-     - Open: needs the routed hold run at slow and fast on every macro input.
+     - Sign-off timing of the routed block (run 007): hold at every SRAM
+       input is met at slow and fast, worst hold slack +0.147 ns at slow and
+       +0.029 ns at fast over all endpoints.
    * - DR-4
      - ``rst_n`` alone in mid-frame left the frame store with bursts
        outstanding and the renderer mid-frame. The ports carry no tag or frame
@@ -107,8 +109,10 @@ A row whose test does not exist yet says so.
      - high
      - Weights are written by read-modify-write of whole words on both kits,
        with the bit mask tied on.
-     - ``damping`` case (three frames reading back every weight). The sky130
-       wrapper ties every byte enable.
+     - ``damping`` case on the RTL (three frames, each damping against every
+       weight of the last). The sky130 reference netlist is proved equal to
+       the RTL with its wrappers, whose byte enables are tied on, so it
+       writes the same whole words (``make sky130-equiv``).
    * - DR-11
      - A set committed during a frame could load while the frame's last block
        row was still being filtered and blended, so it was filtered and

@@ -6,7 +6,7 @@ The fusion blender is one flat hard block of 2618.88 x 1765.26 um on IHP
 SG13G2. It has three streaming ports and an AHB-Lite slave, two asynchronous
 clocks, and its supply pins on TopMetal1. This note gives what the chip needs
 to place, feed, clock and reset it. The ports and registers are specified in
-``interface.rst``. Figures come from run 004 (``runs/004-routed.rst``) unless
+``interface.rst``. Figures come from run 007 (``runs/007-signoff.rst``) unless
 another run is named.
 
 Placement and pins
@@ -37,20 +37,22 @@ Clocks
 ``clk`` runs at 120 MHz (8.333 ns) and ``hclk`` at 66 MHz (15.15 ns). They are
 asynchronous and may start in either order. In scan shift both run at 25 MHz.
 
-Measured insertion delay and skew of the routed block, from the pin to every
-sink (flip-flops and SRAM clock pins), by ``make clock-tree``:
+Measured insertion delay and skew of the routed block (run 007), from the pin
+to every sink (flip-flops and SRAM clock pins), by ``make clock-tree``. The
+clock reaches a root at the die's centre through a trunk of four
+``sg13g2_buf_16`` from the south-west pin.
 
 ======  =====================  ===========  ======================  ============
 corner  clk insertion (ns)     clk skew     hclk insertion (ns)     hclk skew
 ======  =====================  ===========  ======================  ============
-slow    1.469 to 1.864         0.396 ns     1.155 to 1.188          0.033 ns
-typ     0.955 to 1.199         0.244 ns     0.739 to 0.765          0.025 ns
-fast    0.661 to 0.815         0.154 ns     0.501 to 0.520          0.019 ns
+slow    1.618 to 1.833         0.215 ns     1.230 to 1.292          0.062 ns
+typ     1.041 to 1.188         0.147 ns     0.791 to 0.834          0.043 ns
+fast    0.714 to 0.817         0.103 ns     0.530 to 0.566          0.036 ns
 ======  =====================  ===========  ======================  ============
 
 The limits are 3.0 ns of insertion and 0.6 ns of skew at every corner. The
 chip's clock root should balance its other leaves to the mean of the block's
-range (about 1.67 ns at slow).
+range (about 1.73 ns at slow).
 
 Port timing
 ===========
@@ -110,9 +112,9 @@ from the block's south edge, which gives 408 feed points on ``VDD`` and 374 on
 ``VSS``. A coarser chip grid raises the block's drop.
 
 The static drop limit of 3% is shared between the levels, since their drops
-add. The block takes 1.5% and leaves 1.5% to the chip's grid. Run 004
-estimated 0.58% on ``VDD`` and 0.42% on ``VSS`` at 119 mW (typical corner,
-toggle rate 0.2).
+add. The block takes 1.5% and leaves 1.5% to the chip's grid. The sign-off
+analysis of run 007 gives 0.128% (1.54 mV) on the worst rail at the
+workload's 64.0 mW.
 
 TopMetal2 belongs to the chip and the block draws nothing on it
 (``make top-metal``). Where the chip runs TopMetal2 lines wider than 5 um side

@@ -509,8 +509,12 @@ neighbours on that root. The budget is 1.2 ns for the trunk from the pin to a
 root near the die's centre and 1.5 ns below it. The tree uses clusters of at
 most 8 sinks (the cells' fanout limit) and is bounded to 0.3 ns of skew,
 leaving the rest for routing and variation. It reaches the north channel
-through the gaps of row N2 and never runs over a macro. ``hclk`` has its own
-tree in the south-west.
+through the gaps of row N2 and never runs over a macro. A trunk of four
+``sg13g2_buf_16``, placed by script on the line from the pin to the centre
+and checked to stay off the macros, carries ``clk`` to the root with double
+width and spacing. The trees behind the clock gates are built first, so that
+the tree above them counts their latency in. ``hclk`` has its own tree in the
+south-west.
 
 Timing budgets
 ==============
