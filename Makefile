@@ -56,9 +56,14 @@ xcheck-bad:
 handoff: gds views
 	@ls -l $(FLOW_BUILD)/$(DESIGN).gds $(FLOW_BUILD)/views
 
-# Whole sign-off from a clean checkout: layout to GDS, the ECO stage, the command and the own checks
-signoff: handoff eco signoff-run own-checks
-	@echo "signoff: the command and the own checks have run; the verdict is in build/signoff/$(DESIGN)/report.json"
+# Whole sign-off from a clean checkout: layout to GDS, the command, the ECO stage on its
+# parasitics, and the own checks. Every step runs, and the target fails if any of them did.
+signoff: handoff
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) own-checks || status=1; \
+	echo "signoff: verdict in build/signoff/$(DESIGN)/report.json"; exit $$status
 
 signoff-run:
 	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS)
