@@ -4,3 +4,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 005-clock-trunk,detail_route,0.643,0.00,0.037,0,0,2422377
 006-signoff-routed,signoff,0.760,0.00,0.053,0,0,2396963
 007-signoff,signoff,0.637,0.00,0.029,0,0,2422377
+008-clean-rebuild,signoff,0.637,0.00,0.029,0,0,2422377
