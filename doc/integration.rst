@@ -60,14 +60,14 @@ Port timing
 Budgets count from the mean clock arrival at the block's registers, in
 functional mode. The chip must meet them outside the block.
 
-===================================  =======  ============  =========
-ports                                clock    input delay   output
-===================================  =======  ============  =========
-``fetch_*``                          clk      4.2 ns        4.2 ns
-``sv_*``, ``out_*``                  clk      3.3 ns        3.3 ns
-``h*`` (``hresetn`` included)        hclk     6.0 ns        6.0 ns
-``rst_n``, ``scan_*``, ``test_mode`` clk      50% of period 50%
-===================================  =======  ============  =========
+======================================  =======  ==============  =========
+ports                                   clock    input delay     output
+======================================  =======  ==============  =========
+``fetch_*``                             clk      4.2 ns          4.2 ns
+``sv_*``, ``out_*``                     clk      3.3 ns          3.3 ns
+``h*`` (``hresetn`` included)           hclk     6.0 ns          6.0 ns
+``rst_n``, ``scan_*``, ``test_mode``    clk      50% of period   50%
+======================================  =======  ==============  =========
 
 Inputs are taken as driven by an ``sg13g2_buf_4`` and outputs load 10 fF.
 

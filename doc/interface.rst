@@ -11,40 +11,40 @@ runs from an input to an output. The arithmetic behind the data is in
 Ports
 =====
 
-==================  ===  =====  =====  =====================================================
-port                dir  width  clock  meaning
-==================  ===  =====  =====  =====================================================
-``clk``             in   1             core clock, 120 MHz
-``rst_n``           in   1      async  core reset, active low, released through a synchronizer
-``fetch_req_valid`` out  1      clk    burst request valid
-``fetch_req_ready`` in   1      clk    frame store takes the request
-``fetch_req_addr``  out  32     clk    byte address of an 8-beat burst, 8-byte aligned
-``fetch_rsp_valid`` in   1      clk    response beat valid
-``fetch_rsp_ready`` out  1      clk    block takes the beat
-``fetch_rsp_data``  in   64     clk    four 16-bit IR pixels, lowest address in bits 15:0
-``sv_valid``        in   1      clk    SV pixel valid
-``sv_ready``        out  1      clk    block takes the SV pixel
-``sv_data``         in   16     clk    SV luminance, processing order, halo columns included
-``out_valid``       out  1      clk    fused pixel valid
-``out_ready``       in   1      clk    sink takes the pixel
-``out_data``        out  16     clk    fused luminance, strip order, owned columns only
-``hclk``            in   1             AHB clock, 66 MHz
-``hresetn``         in   1      hclk   AHB reset, active low, released on an ``hclk`` edge
-``hsel``            in   1      hclk   slave select
-``haddr``           in   12     hclk   byte address in the 4 KB window
-``htrans``          in   2      hclk   transfer type
-``hwrite``          in   1      hclk   write transfer
-``hsize``           in   3      hclk   transfer size
-``hwdata``          in   32     hclk   write data
-``hready``          in   1      hclk   previous transfer done
-``hreadyout``       out  1      hclk   always 1: every transfer takes no wait state
-``hrdata``          out  32     hclk   read data
-``hresp``           out  1      hclk   always 0 (OKAY)
-``scan_en``         in   1             scan shift enable, 0 in functional mode
-``test_mode``       in   1             test mode, 0 in functional mode
-``scan_in``         in   8             scan chain inputs
-``scan_out``        out  8             scan chain outputs, not defined in functional mode
-==================  ===  =====  =====  =====================================================
+====================  ===  =====  =====  =====================================================
+port                  dir  width  clock  meaning
+====================  ===  =====  =====  =====================================================
+``clk``               in   1             core clock, 120 MHz
+``rst_n``             in   1      async  core reset, active low, released through a synchronizer
+``fetch_req_valid``   out  1      clk    burst request valid
+``fetch_req_ready``   in   1      clk    frame store takes the request
+``fetch_req_addr``    out  32     clk    byte address of an 8-beat burst, 8-byte aligned
+``fetch_rsp_valid``   in   1      clk    response beat valid
+``fetch_rsp_ready``   out  1      clk    block takes the beat
+``fetch_rsp_data``    in   64     clk    four 16-bit IR pixels, lowest address in bits 15:0
+``sv_valid``          in   1      clk    SV pixel valid
+``sv_ready``          out  1      clk    block takes the SV pixel
+``sv_data``           in   16     clk    SV luminance, processing order, halo columns included
+``out_valid``         out  1      clk    fused pixel valid
+``out_ready``         in   1      clk    sink takes the pixel
+``out_data``          out  16     clk    fused luminance, strip order, owned columns only
+``hclk``              in   1             AHB clock, 66 MHz
+``hresetn``           in   1      hclk   AHB reset, active low, released on an ``hclk`` edge
+``hsel``              in   1      hclk   slave select
+``haddr``             in   12     hclk   byte address in the 4 KB window
+``htrans``            in   2      hclk   transfer type
+``hwrite``            in   1      hclk   write transfer
+``hsize``             in   3      hclk   transfer size
+``hwdata``            in   32     hclk   write data
+``hready``            in   1      hclk   previous transfer done
+``hreadyout``         out  1      hclk   always 1: every transfer takes no wait state
+``hrdata``            out  32     hclk   read data
+``hresp``             out  1      hclk   always 0 (OKAY)
+``scan_en``           in   1             scan shift enable, 0 in functional mode
+``test_mode``         in   1             test mode, 0 in functional mode
+``scan_in``           in   8             scan chain inputs
+``scan_out``          out  8             scan chain outputs, not defined in functional mode
+====================  ===  =====  =====  =====================================================
 
 Streaming handshakes
 ====================
@@ -83,20 +83,20 @@ of the next frame, so the renderer may run ahead of the commit. The results do n
 Resources shared in the core
 ============================
 
-========================================  ==========================================================
-case                                      outcome
-========================================  ==========================================================
-bank read and ring refill                 never at one address in one cycle: a slot is refilled
-                                          only when no coordinate can still read it (the testbench
-                                          asserts this on every bank)
-statistics write and filter read          the statistics memory takes the write first and the
-                                          filter waits a cycle
-weight read-modify-write of two blocks    done one after the other, each reading the word that the
-in one word                               previous wrote
-filter finishes row ``r + 1`` while blend  the filter holds the new row until blend has taken row
-still mixes row ``r``                     ``r``'s last pixel
-delay FIFO full                           ``sv_ready`` falls and warp issue waits
-========================================  ==========================================================
+==========================================  ==========================================================
+case                                        outcome
+==========================================  ==========================================================
+bank read and ring refill                   never at one address in one cycle: a slot is refilled
+                                            only when no coordinate can still read it (the testbench
+                                            asserts this on every bank)
+statistics write and filter read            the statistics memory takes the write first and the
+                                            filter waits a cycle
+weight read-modify-write of two blocks      done one after the other, each reading the word that the
+in one word                                 previous wrote
+filter finishes row ``r + 1`` while blend    the filter holds the new row until blend has taken row
+still mixes row ``r``                       ``r``'s last pixel
+delay FIFO full                             ``sv_ready`` falls and warp issue waits
+==========================================  ==========================================================
 
 AHB-Lite slave
 ==============

@@ -537,14 +537,14 @@ The block is flat, so timing across a hierarchy does not apply.
 Memories
 ========
 
-=====================  ======================================  ===============================
-instance               use                                     capacity
-=====================  ======================================  ===============================
-``u_cache_bank[0..3]`` IR ring                                 18 slots x 224 pixels, 504 words
-``u_stats_ram``        block statistics and coefficients       2 rows x (S+2) blocks x 2 words
-``u_weight_ram``       last frame's weights, frame order       5120 blocks, 512 words
-``u_delay_ram[0..3]``  pixel-pair FIFO                         4096 pairs
-=====================  ======================================  ===============================
+=======================  ======================================  ===============================
+instance                 use                                     capacity
+=======================  ======================================  ===============================
+``u_cache_bank[0..3]``   IR ring                                 18 slots x 224 pixels, 504 words
+``u_stats_ram``          block statistics and coefficients       2 rows x (S+2) blocks x 2 words
+``u_weight_ram``         last frame's weights, frame order       5120 blocks, 512 words
+``u_delay_ram[0..3]``    pixel-pair FIFO                         4096 pairs
+=======================  ======================================  ===============================
 
 Throughput
 ==========

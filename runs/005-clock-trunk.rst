@@ -48,23 +48,23 @@ SPEF, without derates. The skew with derates is the flow's own report at slow
 (latest late arrival minus earliest early arrival). Slacks come from the flow's
 routed timing, one corner for each session.
 
-=================================  ====================  ====================
-figure                             004 tree (rebuilt)    drawn trunk
-=================================  ====================  ====================
-clk insertion, slow                1.469 to 1.864 ns     1.618 to 1.833 ns
-clk insertion, typ                 0.955 to 1.199 ns     1.041 to 1.188 ns
-clk insertion, fast                0.661 to 0.815 ns     0.714 to 0.817 ns
-clk skew, slow / typ / fast        0.396 / 0.244 / 0.154 0.215 / 0.147 / 0.103
-clk skew with derates, slow        0.562 ns              0.388 ns
-hclk skew, slow                    0.033 ns              0.062 ns
-trunk, port to root output         none                  0.82 ns (estimated)
-worst setup, slow                  +0.784 ns             +0.643 ns
-worst hold, slow                   +0.209 ns             +0.102 ns
-worst hold, fast                   +0.069 ns             +0.037 ns
-hold cells (repair, global route)  372 + 117             616 + 155
-design area                        2,396,963 um2         2,422,377 um2
-router violations                  0                     0
-=================================  ====================  ====================
+=================================  =======================  ====================
+figure                             004 tree (rebuilt)       drawn trunk
+=================================  =======================  ====================
+clk insertion, slow                1.469 to 1.864 ns        1.618 to 1.833 ns
+clk insertion, typ                 0.955 to 1.199 ns        1.041 to 1.188 ns
+clk insertion, fast                0.661 to 0.815 ns        0.714 to 0.817 ns
+clk skew, slow / typ / fast        0.396 / 0.244 / 0.154    0.215 / 0.147 / 0.103
+clk skew with derates, slow        0.562 ns                 0.388 ns
+hclk skew, slow                    0.033 ns                 0.062 ns
+trunk, port to root output         none                     0.82 ns (estimated)
+worst setup, slow                  +0.784 ns                +0.643 ns
+worst hold, slow                   +0.209 ns                +0.102 ns
+worst hold, fast                   +0.069 ns                +0.037 ns
+hold cells (repair, global route)  372 + 117                616 + 155
+design area                        2,396,963 um2            2,422,377 um2
+router violations                  0                        0
+=================================  =======================  ====================
 
 From the clock tree check of the trunk run::
 
