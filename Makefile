@@ -52,23 +52,40 @@ xcheck-bad:
 	tools/four_state_check.sh --bad
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-.PHONY: handoff signoff signoff-run own-checks
-handoff: gds views
-	@ls -l $(FLOW_BUILD)/$(DESIGN).gds $(FLOW_BUILD)/views
+.PHONY: handoff signoff signoff-run own-checks eco-loop
+# Each view names the commit it was built from and the run, given as HANDOFF_RUN
+HANDOFF = build/handoff
+HANDOFF_RUN ?= no run number
+HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
 
-# Whole sign-off from a clean checkout: layout to GDS, the command, the ECO stage on its
-# parasitics, and the own checks. Every step runs, and the target fails if any of them did.
+handoff: gds views
+	python3 flow/handoff.py --views $(FLOW_BUILD)/views --gds $(GDS) --out $(HANDOFF) \
+		--commit "$$(git describe --always --dirty --abbrev=12)" --run "$(HANDOFF_RUN)" --expect $(HANDOFF_VIEWS)
+	@cat $(HANDOFF)/MANIFEST.txt
+
+# Whole sign-off from a clean checkout: layout to GDS and views, the command on what is handed
+# off, and the own checks. Every step runs, and the target fails if any of them did.
 signoff: handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) eco || status=1; \
 	$(MAKE) own-checks || status=1; \
 	echo "signoff: verdict in build/signoff/$(DESIGN)/report.json"; exit $$status
+
+# Where sign-off's parasitics show a miss that the flow's extraction did not, the ECO stage
+# runs again on a copy of them, and the block is signed off again
+ECO_LOOP_SPEF = $(FLOW_BUILD)/signoff_parasitics
+
+eco-loop:
+	@ls build/signoff/$(DESIGN)/parasitics/*.spef > /dev/null || { echo "no sign-off parasitics to repair on"; exit 1; }
+	rm -rf $(ECO_LOOP_SPEF) && mkdir -p $(ECO_LOOP_SPEF)
+	cp build/signoff/$(DESIGN)/parasitics/*.spef $(ECO_LOOP_SPEF)/
+	$(MAKE) signoff ECO_SPEF_DIR=$(ECO_LOOP_SPEF)
 
 signoff-run:
 	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS)
 
-FINAL_NETLIST = $(FLOW_BUILD)/views/$(DESIGN).v
+FINAL_NETLIST = $(HANDOFF)/$(DESIGN).v
 
 own-checks: handoff
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)

@@ -11,7 +11,7 @@ CHECKS_SETTING = $(shell echo 'source flow/settings.tcl; puts $(1)' | tclsh)
 .PHONY: scan-flush scan-flush-bad clock-tree clock-tree-bad top-metal top-metal-bad
 
 # Scan flush, on the newest netlist of the layout
-SCAN_FLUSH_STAGES = eco detail_route detail_place
+SCAN_FLUSH_STAGES = fill eco detail_route detail_place
 SCAN_FLUSH_NETLIST ?= $(firstword $(shell ls -t $(foreach stage,$(SCAN_FLUSH_STAGES),$(FLOW_BUILD)/$(stage).v) 2>/dev/null) \
 	$(FLOW_BUILD)/detail_place.v)
 SCAN_FLUSH_CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
@@ -56,7 +56,7 @@ scan-flush-bad: $(SCAN_FLUSH_BUILD)/models/sg13g2_cells.v
 	@echo "the spoiled netlist fails as it should"
 
 # Clock tree, on the newest layout that has one or on CLOCK_TREE_DEF
-CLOCK_TREE_STAGES = eco detail_route fill global_route repair cts
+CLOCK_TREE_STAGES = fill eco detail_route global_route repair cts
 CLOCK_TREE_DEF ?=
 CLOCK_TREE_SPEF ?=
 CLOCK_TREE_BUILD = $(CHECKS_BUILD)/clock_tree

@@ -50,9 +50,16 @@ if {$stage eq "floorplan"} {
     set problems {}
     if {abs($used - $utilization) > 0.015} { lappend problems [format "%.1f %%" [expr {100 * $used}]] }
     verdict "utilization near [expr {100 * $utilization}] %" $problems
-    set ratio [expr {double([$core dx]) / [$core dy]}]
-    verdict "core width to height $aspect" [expr {abs($ratio - $aspect) > 0.02 ? [list [format "%.3f" $ratio]] : {}}]
 }
+
+# Outline
+# Chip integration reserves the die, which must be exactly 3:2 in database units.
+set problems {}
+if {[$die xMin] != 0 || [$die yMin] != 0} { lappend problems "the die starts at ([$die xMin], [$die yMin])" }
+if {2 * [$die dx] != 3 * [$die dy]} {
+    lappend problems [format "%.3f x %.3f um is %.5f:1" [microns [$die dx]] [microns [$die dy]] [expr {double([$die dx]) / [$die dy]}]]
+}
+verdict "die width to height 3:2" $problems
 
 # Ring room
 set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \

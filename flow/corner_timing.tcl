@@ -2,10 +2,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(TIMING_CORNER)
-open_stage detail_route
+open_stage fill
 load_libraries $corner
 read_tree_constraints
-read_spef $build_dir/detail_route.spef
+read_spef $build_dir/eco.spef
 
 set file $report_dir/corner_$corner.summary.txt
 report_worst_slack -max -digits 3 > $file

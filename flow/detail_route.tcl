@@ -1,7 +1,7 @@
 # Detailed routing, then the routed timing on extracted wires
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage fill
+open_stage global_route
 load_libraries $repair_corners
 read_tree_constraints
 set_routing_layers -signal $signal_layers

@@ -41,7 +41,6 @@ proc cell_states {} {
 }
 set before [cell_states]
 
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -49,27 +48,36 @@ detailed_placement
 
 # Wires of every net on a changed cell are rebuilt
 set touched {}
+set changed 0
 dict for {name state} [cell_states] {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
-puts "eco: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} { incr changed }
+}
+if {$changed == 0} {
+    puts "eco: nothing to fix, the routed block goes on unchanged"
+} else {
+    puts "eco: $changed cells new, removed, resized or moved, [dict size $touched] nets to route again"
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
 }
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco.drc.rpt
-filler_placement $fill_cells
-global_connect
+if {$changed > 0} {
+    detailed_route -output_drc $report_dir/eco.drc.rpt
+}
 check_placement -verbose
 
 run_hook eco
 save_stage eco
 write_def $build_dir/eco.def
-write_verilog -remove_cells $fill_cells $build_dir/eco.v
+write_verilog $build_dir/eco.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules

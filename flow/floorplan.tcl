@@ -37,9 +37,26 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area [expr {($cell_area + $scan_area + $hold_buffer_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+# The die is exactly 3:2, with its width on the site grid and the core a whole number of rows.
+# Only every sixteenth row count gives such a die, so of those we take the one whose
+# utilization, hold buffer room included, lies nearest the starting figure.
+set needed_area [expr {$cell_area + $scan_area + $hold_buffer_area + $macro_area}]
+set best {}
+set rows [expr {int(sqrt($needed_area / $utilization / $aspect) / $row_height) - 40}]
+for {set count 0} {$count < 160} {incr count; incr rows} {
+    set die_height [expr {2 * $core_margin_y + $rows * $row_height}]
+    set die_width [expr {$aspect * $die_height}]
+    set sites [expr {($die_width - 2 * $core_margin_x) / $site_width}]
+    if {abs($sites - round($sites)) > 1e-6} continue
+    set used [expr {$needed_area / (($die_width - 2 * $core_margin_x) * $rows * $row_height)}]
+    if {$best eq {} || abs($used - $utilization) < [lindex $best 0]} {
+        set best [list [expr {abs($used - $utilization)}] $rows [expr {round($sites)}]]
+    }
+}
+if {$best eq {}} { error "no 3:2 die fits the site and row grid near [expr {100 * $utilization}] % utilization" }
+lassign $best - rows sites
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 
 # Macro masters
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
@@ -133,6 +150,14 @@ place_at $delay0 $delay_x $y0 MX
 place_at $delay1 [expr {$x1 - $ram_width}] $y0 MX
 place_at $delay2 $delay_x $s2_y R0
 place_at $delay3 [expr {$x1 - $ram_width}] $s2_y R0
+
+# The band between N2 and S2 holds the warp and blend logic and the paths between the rows
+set middle_band [expr {$n2_top - $bank_height - ($s2_y + $ram_height)}]
+puts $summary [format "north row     %10.2f of %.2f um" $north_width $core_width]
+puts $summary [format "middle band   %10.2f um" $middle_band]
+if {$middle_band < $north_channel} {
+    error [format "the middle band of %.2f um is narrower than the %.2f um north channel" $middle_band $north_channel]
+}
 close $summary
 
 # Keep-outs

@@ -10,7 +10,8 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOW_SDC = constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 PLACED_DEF = $(FLOW_BUILD)/detail_place.def
-ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+# Parasitics for the ECO stage: its own extraction, unless set to a folder of sign-off's
+ECO_SPEF_DIR ?=
 export ECO_SPEF_DIR
 
 .PHONY: synth floorplan scan_swap pdn global_place scan_stitch detail_place place \
@@ -68,13 +69,18 @@ repair: cts
 global_route: repair
 	$(call layout_stage,global_route,$(FLOW_BUILD)/repair.odb)
 
-fill: global_route
-	$(call layout_stage,fill,$(FLOW_BUILD)/global_route.odb)
+detail_route: global_route
+	$(call layout_stage,detail_route,$(FLOW_BUILD)/global_route.odb)
 
-detail_route: fill
-	$(call layout_stage,detail_route,$(FLOW_BUILD)/fill.odb)
+# Last repairs on the routed block
+eco: detail_route
+	$(call layout_stage,eco,$(FLOW_BUILD)/detail_route.odb $(wildcard $(ECO_SPEF_DIR)/*.spef))
 
-route: detail_route
+# The filled block is the one handed off and signed off
+fill: eco
+	$(call layout_stage,fill,$(FLOW_BUILD)/eco.odb)
+
+route: fill
 
 # Synthesis through global placement and stitching, with the constraint, macro and supply checks
 ci-flow: ci-checks
@@ -106,8 +112,8 @@ image: place
 	@echo "image: $(FLOW_BUILD)/$(DESIGN)_detail_place.png"
 
 image-routed: route
-	IMAGE_STAGE=detail_route $(IMAGE) > $(FLOW_BUILD)/logs/image_routed.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/image_routed.log; exit 1; }
-	@echo "image: $(FLOW_BUILD)/$(DESIGN)_detail_route.png"
+	IMAGE_STAGE=fill $(IMAGE) > $(FLOW_BUILD)/logs/image_routed.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/image_routed.log; exit 1; }
+	@echo "image: $(FLOW_BUILD)/$(DESIGN)_fill.png"
 
 # Kit files, from the settings
 kit_files = $(shell echo 'source flow/settings.tcl; puts $(1)' | tclsh)
@@ -118,7 +124,7 @@ LAYER_TECH = $(call kit_files,$$layer_tech)
 LAYER_MAP = $(call kit_files,$$layer_map)
 
 # GDS: the routed DEF merged with the cells' layouts
-ROUTED_DEF = $(FLOW_BUILD)/detail_route.def
+ROUTED_DEF = $(FLOW_BUILD)/fill.def
 GDS = $(FLOW_BUILD)/$(DESIGN).gds
 KLAYOUT ?= klayout
 
@@ -129,13 +135,15 @@ gds: route
 		-rd gds_files="$(LAYOUT_GDS)" > $(FLOW_BUILD)/logs/gds.log 2>&1,$$($(KLAYOUT) -v))
 	@tail -n 1 $(FLOW_BUILD)/logs/gds.log
 
-# Views for the next level: LEF, netlist, constraints and parasitics, then one timing model a
-# corner, each in a session of its own
+# Views for the next level: LEF, netlist and parasitics, then the constraints of each mode and
+# one timing model a corner, each in a session of its own
+VIEW_MODES = func shift
 VIEW_CORNERS = slow typ fast
 
 views: route
-	$(call stage,views,flow/views.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/detail_route.odb,$(FLOW_BUILD)/views/$(DESIGN)_fast.lib,\
+	$(call stage,views,flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/fill.odb,$(FLOW_BUILD)/views/$(DESIGN)_fast.lib,\
 		$(call PNR_RUN,flow/views.tcl,$(FLOW_BUILD)/logs/views.log) && \
+		$(foreach mode,$(VIEW_MODES),VIEW_MODE=$(mode) $(call PNR_RUN,flow/views.tcl,$(FLOW_BUILD)/logs/views_$(mode).log) &&) \
 		$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call PNR_RUN,flow/views.tcl,$(FLOW_BUILD)/logs/views_$(corner).log) &&) true,$(PNR_VERSION))
 	@ls $(FLOW_BUILD)/views
 
@@ -151,10 +159,6 @@ timing-corners: route
 	@$(foreach corner,$(TIMING_CORNERS),TIMING_CORNER=$(corner) $(call PNR_RUN,flow/corner_timing.tcl,$(FLOW_BUILD)/logs/corner_timing_$(corner).log) || { tail -n 20 $(FLOW_BUILD)/logs/corner_timing_$(corner).log; exit 1; };)
 	@for corner in $(TIMING_CORNERS); do echo "corner $$corner"; cat $(FLOW_BUILD)/reports/corner_$$corner.summary.txt; done
 
-# Last repairs on the routed block, on sign-off's parasitics where they exist
-eco: route
-	$(call layout_stage,eco,$(FLOW_BUILD)/detail_route.odb $(wildcard $(ECO_SPEF_DIR)/*.spef))
-
 # Feed points of the chip's straps for the drop analysis. They replace the end of the sign-off
 # configuration, from the line that names this target, which must stay last.
 power-sources: route
@@ -169,7 +173,8 @@ ir-drop: power-sources
 	@grep -iE "net|worst|average|drop" $(FLOW_BUILD)/reports/ir.summary.txt
 
 # Equivalence in two steps: the synthesized netlist against the RTL, which is slow and runs
-# again only when either changes, then the routed netlist, scan held off, against the synthesized one
+# again only when either changes, then the hand-off netlist, scan held off, against the
+# synthesized one
 SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(DESIGN).v
 FUNC_NETLIST = $(FLOW_BUILD)/func/$(DESIGN).v
 
@@ -177,8 +182,13 @@ equiv-rtl: synth
 	$(call stage,equiv_rtl,$(SYNTH_NETLIST) $(RTL_LIST) $$(grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)) $(EQUIV_RTL_TEMPLATE),$(FLOW_BUILD)/equiv_rtl/run.log,{ $(call EQUIV_RTL,$(SYNTH_NETLIST),$(FLOW_BUILD)/synth/stages,$(FLOW_BUILD)/equiv_rtl,$(SLOW_LIBS)); } > $(FLOW_BUILD)/logs/equiv_rtl.log 2>&1,$(SYNTH_VERSION))
 	@$(call EQUIV_VERDICT,$(FLOW_BUILD)/equiv_rtl)
 
-$(FUNC_NETLIST): route
-	$(call PNR_RUN,flow/func_netlist.tcl,$(FLOW_BUILD)/logs/func_netlist.log)
+# The hand-off netlist with its scan outputs tied low, as the RTL has them
+HANDOFF_NETLIST = $(FLOW_BUILD)/views/$(DESIGN).v
+SCAN_CHAIN_COUNT = $(call kit_files,[dict size $$scan_chains])
+
+$(FUNC_NETLIST): views
+	@mkdir -p $(dir $@)
+	python3 checks/tie_scan_outputs.py --netlist $(HANDOFF_NETLIST) --out $@ --chains $(SCAN_CHAIN_COUNT)
 
 equiv: equiv-rtl $(FUNC_NETLIST)
 	$(call EQUIV_LAYOUT,$(SYNTH_NETLIST),$(FUNC_NETLIST),$(FLOW_BUILD)/equiv,$(SLOW_LIBS))
@@ -211,7 +221,8 @@ check-floorplan-bad: place
 		> $(FLOW_BUILD)/logs/floorplan_bad.log 2>&1; then \
 		echo "the floorplan check passed a spoiled placement"; exit 1; fi
 	@grep -q "^FAIL macro orientation" $(FLOW_BUILD)/logs/floorplan_bad.log && \
-		grep -q "^FAIL pin side" $(FLOW_BUILD)/logs/floorplan_bad.log || \
+		grep -q "^FAIL pin side" $(FLOW_BUILD)/logs/floorplan_bad.log && \
+		grep -q "^FAIL die width to height 3:2" $(FLOW_BUILD)/logs/floorplan_bad.log || \
 		{ echo "the floorplan check failed for another reason:"; tail -n 20 $(FLOW_BUILD)/logs/floorplan_bad.log; exit 1; }
 	@grep "^FAIL" $(FLOW_BUILD)/logs/floorplan_bad.log
 	@echo "the spoiled placement fails as it should"

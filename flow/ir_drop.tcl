@@ -1,10 +1,10 @@
 # Static drop of each supply at the typical corner, fed at the chip's strap crossings
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage detail_route
+open_stage fill
 load_libraries typ
 read_tree_constraints
-read_spef $build_dir/detail_route.spef
+read_spef $build_dir/eco.spef
 set_power_activity -global -activity $estimate_activity
 report_power > $report_dir/ir.power.txt
 

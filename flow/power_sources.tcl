@@ -3,7 +3,7 @@
 # net crosses it. Those run east-west at chip_strap_pitch, VDD and VSS alternating.
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage detail_route
+open_stage fill
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set die [$block getDieArea]

@@ -1,13 +1,13 @@
 # Routed timing in scan shift, at the slow and fast corners
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage detail_route
+open_stage fill
 load_libraries $repair_corners
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 source $rc_script
 set_propagated_clock [all_clocks]
-read_spef $build_dir/detail_route.spef
+read_spef $build_dir/eco.spef
 
 set file $report_dir/shift.summary.txt
 report_worst_slack -max > $file

@@ -1,14 +1,15 @@
-# Hand-off views of the routed block
+# Hand-off views of the final block
 # With VIEW_CORNER set, this writes that corner's timing model, in a session that loads only
-# that corner: with several loaded, a fast view took the slow clock-to-output. Without it, the
-# LEF, netlist, constraints and parasitics.
+# that corner: with several loaded, a fast view took the slow clock-to-output. With VIEW_MODE
+# set, it writes that mode's constraints. Without either, the LEF, netlist and parasitics.
 source [file join [file dirname [info script]] common.tcl]
 
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-open_stage detail_route
+open_stage fill
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 
 if {$corner ne ""} {
     load_libraries $corner
@@ -18,17 +19,29 @@ if {$corner ne ""} {
     set source [open $func_sdc]
     set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
     close $source
-    set view_sdc $view_dir/func_$corner.sdc
-    set copy [open $view_sdc w]
+    set model_sdc $view_dir/model_$corner.sdc
+    set copy [open $model_sdc w]
     puts $copy [join $lines \n]
     close $copy
 
     set ::clock_tree_built 1
-    read_sdc $view_sdc
+    read_sdc $model_sdc
     unset_case_analysis [get_ports scan_en]
     set_propagated_clock [all_clocks]
     read_spef $view_dir/$design.spef
     write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+    file delete $model_sdc
+    exit
+}
+
+# Each mode's constraints as the timer resolved them on this layout, so that the file stands
+# alone: the port budgets name the register whose clock arrival they count from.
+if {$mode ne ""} {
+    load_libraries slow
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
     exit
 }
 
@@ -36,7 +49,6 @@ load_libraries slow
 read_tree_constraints
 write_abstract_lef $view_dir/$design.lef
 write_verilog -remove_cells $fill_cells $view_dir/$design.v
-write_sdc $view_dir/$design.sdc
 
 # The kit's flow has one extraction model, which the parasitics of every corner come from.
 define_process_corner -ext_model_index 0 X

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/fusion_blender.v"
-def = "build/flow/detail_route.def"
+def = "build/flow/fill.def"
 gds = "build/flow/fusion_blender.gds"
 
 [[mode]]
