@@ -5,10 +5,12 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/unit_area.mk
 include tools/sky130.mk
 include checks/compare.mk
 include tb/Makefile.inc
 include checks/checks.mk
+include checks/handoff.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
@@ -54,7 +56,6 @@ xcheck-bad:
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
 .PHONY: handoff signoff signoff-run own-checks eco-loop
 # Each view names the commit it was built from and the run, given as HANDOFF_RUN
-HANDOFF = build/handoff
 HANDOFF_RUN ?= no run number
 HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
@@ -93,3 +94,4 @@ own-checks: handoff
 	$(MAKE) sky130-equiv macro-map
 	$(MAKE) frame-compare IHP_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck tb-ring
+	$(MAKE) equiv handoff-lef handoff-sdc handoff-liberty unit-area

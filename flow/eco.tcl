@@ -21,8 +21,10 @@ if {[dict size $spefs] == [llength $repair_corners]} {
         puts "eco: $corner parasitics from $spef"
         read_spef -corner $corner $spef
     }
+} elseif {$spef_dir ne ""} {
+    error "eco: $spef_dir holds no single SPEF for each of the corners $repair_corners"
 } else {
-    puts "eco: no parasitics in '$spef_dir', extracting"
+    puts "eco: no sign-off parasitics named, extracting"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build_dir/eco_before.spef

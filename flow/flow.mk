@@ -138,6 +138,7 @@ gds: route
 # Views for the next level: LEF, netlist and parasitics, then the constraints of each mode and
 # one timing model a corner, each in a session of its own
 VIEW_MODES = func shift
+HANDOFF = build/handoff
 VIEW_CORNERS = slow typ fast
 
 views: route
@@ -183,10 +184,10 @@ equiv-rtl: synth
 	@$(call EQUIV_VERDICT,$(FLOW_BUILD)/equiv_rtl)
 
 # The hand-off netlist with its scan outputs tied low, as the RTL has them
-HANDOFF_NETLIST = $(FLOW_BUILD)/views/$(DESIGN).v
+HANDOFF_NETLIST = $(HANDOFF)/$(DESIGN).v
 SCAN_CHAIN_COUNT = $(call kit_files,[dict size $$scan_chains])
 
-$(FUNC_NETLIST): views
+$(FUNC_NETLIST): handoff
 	@mkdir -p $(dir $@)
 	python3 checks/tie_scan_outputs.py --netlist $(HANDOFF_NETLIST) --out $@ --chains $(SCAN_CHAIN_COUNT)
 

@@ -35,9 +35,11 @@ if {$corner ne ""} {
 }
 
 # Each mode's constraints as the timer resolved them on this layout, so that the file stands
-# alone: the port budgets name the register whose clock arrival they count from.
+# alone: the port budgets name the register whose clock arrival, on the extracted wires, they
+# count from.
 if {$mode ne ""} {
     load_libraries slow
+    read_spef $view_dir/$design.spef
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
