@@ -83,14 +83,16 @@ eco-loop:
 	cp build/signoff/$(DESIGN)/parasitics/*.spef $(ECO_LOOP_SPEF)/
 	$(MAKE) signoff ECO_SPEF_DIR=$(ECO_LOOP_SPEF)
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-run:
-	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 FINAL_NETLIST = $(HANDOFF)/$(DESIGN).v
 
 own-checks: handoff
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) clock-tree top-metal check-routed
+	$(MAKE) clock-tree CLOCK_TREE_DEF=$(ROUTED_DEF) CLOCK_TREE_SPEF=$(HANDOFF)/$(DESIGN).spef
+	$(MAKE) top-metal check-routed
 	$(MAKE) sky130-equiv macro-map
 	$(MAKE) frame-compare IHP_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck tb-ring

@@ -109,6 +109,37 @@ proc gated_nets {net_name} {
     return $nets
 }
 
+# Clock gates to the centre of their registers
+# A gate placed by its enable logic can sit far from the registers it clocks, and the deepest
+# gated tree then sets the latency that every other branch is padded to.
+set gate_report [open $report_dir/cts.gates.txt w]
+puts $gate_report [format "%-48s %6s %9s %9s %9s %9s" gate sinks from_x from_y to_x to_y]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} continue
+    lassign [$inst getLocation] from_x from_y
+    set to_x [expr {round($sum_x / $count)}]
+    set to_y [expr {round($sum_y / $count)}]
+    $inst setLocation $to_x $to_y
+    puts $gate_report [format "%-48s %6d %9.2f %9.2f %9.2f %9.2f" [$inst getName] $count \
+        [microns $from_x] [microns $from_y] [microns $to_x] [microns $to_y]]
+}
+close $gate_report
+detailed_placement
+
 # Trees behind the gates are built first. Built in the same call as the trees above them, they
 # are not balanced against them (0.9 ns of skew on hclk, 1.5 ns on clk), so the second call counts
 # their latency in.

@@ -52,6 +52,7 @@ LAYOUT_ROWS = [
      "``input*``, ``output*``, ``scan_in_buffer_*``, ``scan_out_buffer_*``"),
     ("timing repair buffers", r"rebuffer\d+|fanout\d+|load_slew\d+|max_cap\d+", r".*",
      "``rebuffer*``, ``fanout*``, ``load_slew*``, ``max_cap*``"),
+    ("logic remapped by repair", r"remap\d+", r".*", "``remap*``"),
     ("hold cells", r"hold\d+", r".*", "``hold*``"),
 ]
 
