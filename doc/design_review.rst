@@ -45,11 +45,11 @@ A row whose test does not exist yet says so.
      - Hold at the SRAM inputs is about 1.1 ns at slow, far above a scan
        flop's 0.35 ns clock-to-output. An early macro clock cannot cover it.
      - high
-     - Delay cells at the macro pins, repaired at the slow corner. Constant
-       macro pins are tied in the RTL wrappers.
-     - Sign-off timing of the routed block (run 007): hold at every SRAM
-       input is met at slow and fast, worst hold slack +0.147 ns at slow and
-       +0.029 ns at fast over all endpoints.
+     - Delay cells at the macro pins, repaired at the slow and fast corners
+       together. Constant macro pins are tied in the RTL wrappers.
+     - Sign-off timing of the routed block (run 010): hold at every SRAM
+       input is met at slow and fast, worst hold slack +0.178 ns at slow and
+       +0.060 ns at fast over all endpoints.
    * - DR-4
      - ``rst_n`` alone in mid-frame left the frame store with bursts
        outstanding and the renderer mid-frame. The ports carry no tag or frame

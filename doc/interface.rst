@@ -5,8 +5,8 @@ Fusion blender ports
 The block has three streaming ports on the core clock ``clk``, an AHB-Lite
 slave on the fabric clock ``hclk``, and the scan pins. Every input is captured
 in a register and every output leaves a register, and no combinational path
-runs from an input to an output. The arithmetic behind the data is in
-``plan.rst``.
+runs from an input to an output. The arithmetic behind the data is in the
+*Fusion blender: design specification*.
 
 Ports
 =====
@@ -72,7 +72,7 @@ SV input and fused output
 -------------------------
 
 The SV source delivers, for every frame, one 16-bit pixel for each processed
-pixel in processing order (``plan.rst``, frame geometry). The fused output
+pixel in processing order (design specification, Frame geometry). The fused output
 gives one 16-bit pixel for each owned pixel in the same order. ``sv_ready`` and
 ``out_valid`` fall when the delay FIFO, the ring or the sink holds the
 pipeline. A sink that holds ``out_ready`` low for any time only delays the

@@ -11,10 +11,10 @@ same RTL is used, with memories, clock gates and synchronizers behind per-kit
 wrappers.
 
 This document is the specification. The port-level behaviour and the register
-map are in ``interface.rst``, integration in ``integration.rst``, and the
-review of this plan in ``design_review.rst``. The bit-exact reference model
-(``model/fusion_model.py``) follows this document, and where the two disagree
-this document stands.
+map are in *Fusion blender ports*, what the chip needs to place, feed and clock
+the block in *Integration notes*, and the review of this plan in *Design
+review*. The bit-exact reference model (``model/fusion_model.py``) follows this
+document, and where the two disagree this document stands.
 
 Frame geometry
 ==============
@@ -435,69 +435,106 @@ each unit.
 Floorplan
 =========
 
-The block is a rectangle of 3:2 whose core is sized from the synthesized cell
-area at 53% utilization (standard cells with their scan growth, 25,000 um2
-kept for the SRAM hold buffers, and the macros, over the core). For the
-current netlist:
+The die is exactly 3:2. Its core is sized from the synthesized area at 53%
+utilization, counting the standard cells with their growth from the scan
+flip-flop swap, 25,000 um2 kept for the SRAM hold buffers, and the macros. The
+margins, 26.88 um east and west and 26.46 um north and south, hold the Metal5
+and TopMetal1 core ring, which takes 16 um of each. They are whole sites (0.48
+um) and rows (3.78 um) from the die's corner, so tracks at zero offset line up
+with the sites. On that grid only every sixteenth row count gives a die of
+exactly 3:2, and the floorplan takes the one of those counts whose
+utilization, hold room included, lies nearest 53%. For the current netlist
+that is 450 rows. The neighbouring counts, 434 and 466 rows, would give 57.0%
+and 49.5%.
 
-=====================================  ==================================
+=====================================  ======================================
 figure                                 value
-=====================================  ==================================
+=====================================  ======================================
 standard cells after synthesis         689,209 um2
 growth from the scan flip-flop swap    106,861 um2
 room for SRAM hold buffers             25,000 um2
 macros (4 x 150,650 + 6 x 150,102)     1,503,215 um2
-core                                   2565.12 x 1712.34 um (4.39 mm2)
-die (core plus 26.9 um and 26.5 um)    2618.88 x 1765.26 um
-utilization at the floorplan           52.3%
-=====================================  ==================================
-
-The margins hold the Metal5 and TopMetal1 core ring and are whole sites and
-rows from the die's corner, so tracks at zero offset line up with the sites.
-The north macro row must fit two banks, the statistics RAM and two 120 um gaps
-(2395 um), which the core width clears by 170 um.
+core, 450 rows of 5,369 sites          2577.12 x 1701.00 um (4,383,681 um2)
+die                                    2630.88 x 1753.92 um (4,614,353 um2)
+utilization at the floorplan           52.5% (53.0% with the hold room)
+=====================================  ======================================
 
 The macros follow the data flow. The fetch port and the line cache sit north.
 The four banks and the two filter memories form two rows, N1 flush with the
 north edge (R0, pins facing south) and N2 below it (MX, pins facing north), so
 both rows face a 150 um channel that holds the bank address and data
-registers, the interpolator and the filter's memory side. The 120 um gaps
-between the banks line up in N1 and N2 and are the only vertical routes into
-the channel, because Metal1 to Metal4 are blocked over the macros and Metal5
-runs east-west. The fetch pins sit above the N1 gap. The pixel delay memories
-form a 2 x 2 block in the south-east, S1 flush with the south edge (MX) and S2
-above it (R0), with a 120 um channel between them for the FIFO's registers.
-The south-west, free of macros, holds the clock entry, the AHB register file
-and the crossings by the west pins. Every macro has a 10 um keep-out.
+registers, the interpolator and the filter's memory side. In each row the two
+banks stand at the core's west edge with a 120 um gap between them, and the
+filter memory (statistics in N1, weights in N2) is flush with the east edge.
+The gaps line up in N1 and N2 and are the only vertical routes into the
+channel, because Metal1 to Metal4 are blocked over the macros and Metal5 runs
+east-west. The fetch pins sit above the N1 gap between banks 0 and 1. The
+pixel delay memories form a 2 x 2 block in the south-east corner, S1 flush with
+the south edge (MX) and S2 above it (R0), with 120 um between the two columns
+and a 120 um channel between the rows for the FIFO's registers. The
+south-west, free of macros, holds the clock entry, the AHB register file and
+the crossings by the west pins. Every macro has a 10 um keep-out.
 
-=================  =======  ==================================================
-port group         side     place
-=================  =======  ==================================================
-``fetch_*``        north    above the N1 gap between banks 0 and 1
-``sv_*``           west     between the south-east block and row N2
-``h*`` (AHB)       west     south of the SV pins
-``out_*``          east     between the south-east block and row N2
-``scan_*``,        south    west of the delay memories
-``test_mode``
-``clk``,           south    within 45 um of the south-west corner
-``rst_n``
-=================  =======  ==================================================
+A bank (two-port 512 x 32) is 685.49 x 219.77 um and a single-port 512 x 64
+memory is 784.48 x 191.34 um. Across the core, a north row needs two banks, a
+memory and two 120 um gaps, which is 2395.46 um of the 2577.12 um, so the gap
+between bank 1 and the filter memory grows to 301.66 um. The south-east block
+is 2 x 784.48 + 120 = 1688.96 um wide and leaves 888.16 um for the south-west.
+From the north edge down, the rows and channels stack as follows:
 
-Signals route on Metal1 to Metal5. Nothing is drawn on TopMetal2, which is the
-chip's.
+======================================  ===========
+band                                    height (um)
+======================================  ===========
+N1 banks                                219.77
+north channel                           150.00
+N2 banks                                219.77
+middle band, warp and blend logic       608.78
+S2 delay memories                       191.34
+delay channel                           120.00
+S1 delay memories                       191.34
+core                                    1701.00
+======================================  ===========
+
+The filter memories are 28.43 um lower than the banks and sit flush with the
+north edge and with the top of N2, so the channel is 178.43 um high beside
+them. The middle band carries the paths between the north rows and the
+south-east block, and the floorplan stops if it comes out narrower than the
+150 um north channel.
+
+================================  =======  ===========================================
+port group                        side     place
+================================  =======  ===========================================
+``fetch_*``                       north    above the N1 gap between banks 0 and 1
+``sv_*``                          west     between the south-east block and row N2
+``h*`` (AHB, ``hclk`` included)   west     south of the SV pins
+``out_*``                         east     between the south-east block and row N2
+``scan_*``, ``test_mode``         south    west of the delay memories
+``clk``, ``rst_n``                south    within 45 um of the south-west corner
+================================  =======  ===========================================
+
+Pins on the north and south edges are on Metal2, and those on the east and west
+edges on Metal3. Signals route on Metal1 to Metal5. Nothing is drawn on
+TopMetal2, which is the chip's.
 
 Power grid
 ==========
 
 The standard-cell rails are on Metal1. Metal5 straps 1.2 um wide run
-east-west every 22 rows (83.16 um), each over a rail of its own net and joined
-to it by cuts every 9.6 um, so the rails' via stacks to TopMetal1 stay free.
-TopMetal1 straps 2.2 um wide run north-south every 75.6 um and are the block's
-supply pins. A ring on Metal5 and TopMetal1 surrounds the core, and Metal5
-straps every 40 um cross the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` (tied to
-``VDD``) and ``VSS!`` pins. The chip feeds each TopMetal1 strap where its own
-TopMetal2 straps cross it (``integration.rst``). The block is allowed 1.5% of
-the 3% drop limit, and the chip's grid the rest.
+east-west every 22 rows (83.16 um) for each net, each over a rail of its own
+net and joined to it by cuts every 9.6 um, so the rails' via stacks to
+TopMetal1 stay free. TopMetal1 straps 2.2 um wide run north-south every
+75.6 um for each net and are the block's supply pins. The first ``VSS`` strap
+is centred 13.6 um past the core's west edge, and each ``VDD`` strap lies
+37.8 um east of a ``VSS`` strap. A ring of 5 um lines 2 um apart on Metal5 and
+TopMetal1 surrounds the core, 4 um outside it. Metal5 straps 2.2 um wide every
+40 um cross the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` (tied to ``VDD``) and
+``VSS!`` pins.
+
+The chip feeds each TopMetal1 strap where one of its own TopMetal2 straps of
+the same net crosses it. The drop analysis assumes chip straps running
+east-west every 150 um for each net, ``VDD`` 75 um from the block's south edge
+and ``VSS`` halfway between two ``VDD`` straps (*Integration notes*, Power).
+The block is allowed 1.5% of the 3% drop limit, and the chip's grid the rest.
 
 Clocks
 ======
@@ -507,32 +544,74 @@ the cache banks and most flip-flops sit north. The tree's insertion delay must
 stay within 3.0 ns and its skew within 0.6 ns at every corner, to match the
 neighbours on that root. The budget is 1.2 ns for the trunk from the pin to a
 root near the die's centre and 1.5 ns below it. The tree uses clusters of at
-most 8 sinks (the cells' fanout limit) and is bounded to 0.3 ns of skew,
-leaving the rest for routing and variation. It reaches the north channel
-through the gaps of row N2 and never runs over a macro. A trunk of four
-``sg13g2_buf_16``, placed by script on the line from the pin to the centre
-and checked to stay off the macros, carries ``clk`` to the root with double
-width and spacing. The trees behind the clock gates are built first, so that
-the tree above them counts their latency in. ``hclk`` has its own tree in the
-south-west.
+most 8 sinks (the cells' fanout limit) and is bounded to 0.15 ns of skew. The
+5% derates add about a tenth of the insertion delay (about 0.2 ns) to the skew
+that the timer reports, so the bound is a quarter of the limit. The tree
+reaches the north channel through the gaps of row N2 and never runs over a
+macro. A trunk of ``sg13g2_buf_16``, one every 720 um of Manhattan distance
+on the line from the pin to the centre (four on the current outline), carries
+``clk`` to the root with double width and spacing. It is placed by script and
+checked to stay off the macros. Each clock gate is first moved to the mean
+position of the registers it clocks, so that its tree starts among them
+rather than beside its enable logic (runs 009 and 010). The trees behind the
+gates are then built first, so that the tree above them counts their latency
+in. ``hclk`` has its
+own tree in the south-west.
 
 Timing budgets
 ==============
 
 At the slow corner (1.08 V, 125 C) with 5% variation and 0.25 ns of
-uncertainty a ``clk`` stage has 8.083 ns less the flip-flop's setup. The
-coordinate step loop (one 32-bit add and the restart multiplexer) must fit in
-one stage. A bank read takes 6.55 ns from the clock, 6.9 ns with variation,
-which leaves about 1.2 ns for wire, setup and skew, so the bank data pins feed
-a register placed at the pins with no logic in between. The SRAM inputs need
-about 1.1 ns of hold at slow and 0.42 ns at fast, against about 0.35 ns of
-clock-to-output, so delay cells are placed at those pins and repaired at the
-slow corner (finding DR-3). Port budgets count from the mean clock arrival at
-the registers: 4.2 ns on the fetch port, 3.3 ns on the SV input and the fused
+uncertainty a ``clk`` stage has 8.083 ns less the flip-flop's setup. Hold is
+checked with 0.05 ns of uncertainty. The coordinate step loop (one 32-bit add
+and the restart multiplexer) must fit in one stage. A bank read takes 6.55 ns
+from the clock, 6.9 ns with variation, which leaves about 1.2 ns for wire,
+setup and skew, so the bank data pins feed a register placed at the pins with
+no logic in between. The SRAM inputs need about 1.1 ns of hold at slow and
+0.42 ns at fast, against about 0.35 ns of clock-to-output, so delay cells are
+placed at those pins and repaired at the slow and fast corners together
+(finding DR-3). Port budgets count from the mean clock arrival at the
+registers: 4.2 ns on the fetch port, 3.3 ns on the SV input and the fused
 output, and 6.0 ns on AHB against ``hclk``, leaving 3.9 to 8.9 ns inside the
 block.
 
 The block is flat, so timing across a hierarchy does not apply.
+
+Layout flow
+===========
+
+The layout runs one script a stage after synthesis: floorplan, scan swap,
+power grid, global placement, scan stitching, detailed placement, clock tree,
+repair, global route, detailed route, ECO and fill. Filler cells go in last,
+on the routed and repaired block. The GDS and the hand-off views are written
+from the filled database, and sign-off runs on that final database, its GDS
+and its netlist.
+
+The ECO stage repairs setup and hold on the routed block. It times on its own
+extraction, or on sign-off's parasitics when the ``eco-loop`` target runs it,
+and routes again only the nets of cells that it added, removed, resized or
+moved. When it changes nothing, its log says "nothing to fix" and the routed
+block goes on unchanged.
+
+=====================================  ==============================  ==========================================
+setting                                value                           reason
+=====================================  ==============================  ==========================================
+placement density                      0.60
+repair corners                         slow and fast, together
+setup margin, repair                   0.05 ns
+setup margin, global route and ECO     0
+hold margin, repair and global route   0.1 ns                          hold into the SRAMs must survive
+                                                                       extraction
+hold margin, ECO                       0.03 ns                         on sign-off's parasitics 0.1 ns would pad
+                                                                       hundreds of paths that already meet
+routing capacity taken off             Metal1 30%, Metal2 65%,         Metal2 and Metal3 carry most pin access
+                                       Metal3 50%, Metal4 and
+                                       Metal5 15%
+antenna repair                         ``sg13g2_antennanp`` diodes,
+                                       ratio margin 30%
+filler cells                           ``sg13g2_fill_1``, ``_2``,      the kit's decap cells break Metal1
+                                       ``_4`` and ``_8`` only          spacing at the cell edges
+=====================================  ==============================  ==========================================
 
 Memories
 ========
@@ -562,5 +641,38 @@ so we expect at most about 225,000 cycles for 163,840 output pixels, about
 At 8 blocks the same frame measured 1,306 (run 003).
 
 The strip width was chosen by size: synthesis at 7, 8 and 10 blocks gave
-43,407, 43,649 and 44,274 cells (run 002), and 7 comes nearest to the planned
-31,000.
+43,407, 43,649 and 44,274 cells (run 002), and 7 is the smallest.
+
+Size
+====
+
+The kickoff estimate of 31,000 cells was too low. The first full synthesis at
+7 blocks a strip gave 44,044 cells (702,937 um2), with every register kept
+under its RTL name for the sign-off comparison, and the strip width moves that
+by less than 1% a block. 44,044 cells is the planned size. The arithmetic sets
+it: the four dividers and the guided filter hold two fifths of the area.
+Nothing was padded or cut to reach a figure.
+
+=============================================  ======  ==========
+unit (synthesis hierarchy)                      cells  area (um2)
+=============================================  ======  ==========
+dividers: warp, row, statistics, filter        12,810     168,994
+guided filter, divider aside                    7,637     110,079
+frame sequencer, row divider aside              4,932      78,712
+interpolator                                    4,426      67,084
+statistics, divider aside                       2,777      62,097
+register file and register crossing             2,871      78,550
+blend                                           3,359      49,524
+line cache logic                                2,834      44,327
+pixel delay, pixel join, warp stepper           2,158      41,553
+shared logic, reset and top level                 240       2,017
+synthesized standard cells                     44,044     702,937
+=============================================  ======  ==========
+
+The layout adds to that. In the final layout (run 010) the scan swap adds
+107,296 um2 without adding cells, the clock tree 1,465 cells, timing repair
+6,492 buffers and 200 remapped gates, hold repair 669 cells, antenna repair 37
+diodes, and tie cells and port buffers 2,556, while 2,284 synthesis buffers,
+inverters and ties are removed. The block ends at 53,179 standard cells
+(917,110 um2) and the ten SRAMs (1,503,215 um2). The generated *Cells and area
+by unit* document gives every row and the instances it takes.

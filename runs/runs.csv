@@ -5,3 +5,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 006-signoff-routed,signoff,0.760,0.00,0.053,0,0,2396963
 007-signoff,signoff,0.637,0.00,0.029,0,0,2422377
 008-clean-rebuild,signoff,0.637,0.00,0.029,0,0,2422377
+009-outline-3-2,signoff,0.555,0.00,0.066,0,0,2422336
+010-gates-at-registers,signoff,0.647,0.00,0.060,0,0,2419755
