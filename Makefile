@@ -20,6 +20,8 @@ SIGNOFF_JOBS ?= 8
 help:
 	@echo "make test        the CI run: model, cases, bench, coverage and mutants, flow through placement with its checks"
 	@echo "make signoff     every level from RTL to GDS, the sign-off command and the own checks"
+	@echo "make handoff     the final layout's GDS and views in build/handoff, with their manifest"
+	@echo "make eco-loop    the ECO stage on sign-off's parasitics, then make signoff again"
 	@echo "make place       synthesis to detailed placement; make image for the picture"
 
 test: ci

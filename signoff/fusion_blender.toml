@@ -1,6 +1,7 @@
 include = "signoff/fusion_blender.limits.toml"
 design = "design.json"
 
+# The filled layout after the ECO stage, which the GDS and the hand-off views come from too
 [files]
 synth = "build/flow/synth/fusion_blender.v"
 def = "build/flow/fill.def"
