@@ -8,8 +8,9 @@ clocks, eight scan chains, and its supply pins on TopMetal1. The ports and
 registers are specified in *Fusion blender ports*, and the reasons behind the
 floorplan and the grid in *Fusion blender: design specification*.
 
-Measured figures name the run they come from. Run 010 is the whole sign-off
-of the layout that is handed off, and its own checks.
+Measured figures name the run they come from. Run 010, made at commit
+``1a89bb6``, is the whole sign-off of the layout that is handed off, with its
+own checks, and run 011 rebuilt the same layout from a clean clone.
 
 Outline and orientation
 =======================

@@ -669,10 +669,10 @@ shared logic, reset and top level                 240       2,017
 synthesized standard cells                     44,044     702,937
 =============================================  ======  ==========
 
-The layout adds to that. In the final layout (run 010) the scan swap adds
-107,296 um2 without adding cells, the clock tree 1,465 cells, timing repair
-6,492 buffers and 200 remapped gates, hold repair 669 cells, antenna repair 37
-diodes, and tie cells and port buffers 2,556, while 2,284 synthesis buffers,
-inverters and ties are removed. The block ends at 53,179 standard cells
-(917,110 um2) and the ten SRAMs (1,503,215 um2). The generated *Cells and area
-by unit* document gives every row and the instances it takes.
+The layout adds to that. In the final layout (run 010, commit ``1a89bb6``) the
+scan swap adds 107,296 um2 without adding cells, the clock tree 1,465 cells,
+timing repair 6,492 buffers and 200 remapped gates, hold repair 669 cells,
+antenna repair 37 diodes, and tie cells and port buffers 2,556, while 2,284
+synthesis buffers, inverters and ties are removed. The block ends at 53,179
+standard cells (917,110 um2) and the ten SRAMs (1,503,215 um2). The generated
+*Cells and area by unit* document gives every row and the instances it takes.

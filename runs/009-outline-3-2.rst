@@ -1,6 +1,6 @@
-==============================================
+======================================
 009: whole sign-off in the 3:2 outline
-==============================================
+======================================
 
 The die of runs 007 and 008 was 2618.88 x 1765.26 um (1.484:1), because the
 floorplan made the core 3:2 and then added the ring margins. The floorplan now

@@ -1,6 +1,6 @@
-=================================================
+===================================================
 010: clock gates at their registers, whole sign-off
-=================================================
+===================================================
 
 Run 009 lost 0.082 ns of setup at slow against run 007. Its worst path was the
 statistics RAM's read into ``u_guided_filter.stats_word[41]``, with the RAM's

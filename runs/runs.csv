@@ -7,3 +7,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 008-clean-rebuild,signoff,0.637,0.00,0.029,0,0,2422377
 009-outline-3-2,signoff,0.555,0.00,0.066,0,0,2422336
 010-gates-at-registers,signoff,0.647,0.00,0.060,0,0,2419755
+011-release-clean-clone,signoff,0.647,0.00,0.060,0,0,2419759
