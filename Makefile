@@ -11,6 +11,8 @@ include checks/compare.mk
 include tb/Makefile.inc
 include checks/checks.mk
 include checks/handoff.mk
+include checks/activity.mk
+include checks/em.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
@@ -22,6 +24,7 @@ help:
 	@echo "make signoff     every level from RTL to GDS, the sign-off command and the own checks"
 	@echo "make handoff     the final layout's GDS and views in build/handoff, with their manifest"
 	@echo "make eco-loop    the ECO stage on sign-off's parasitics, then make signoff again"
+	@echo "make em          power by corner, feed-point currents and electromigration of the final layout"
 	@echo "make place       synthesis to detailed placement; make image for the picture"
 
 test: ci
@@ -99,3 +102,4 @@ own-checks: handoff
 	$(MAKE) frame-compare IHP_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck tb-ring
 	$(MAKE) equiv handoff-lef handoff-sdc handoff-liberty unit-area
+	$(MAKE) em

@@ -1,0 +1,107 @@
+.. Written by checks/em_check.py (make em) from the final layout.
+
+.. table:: Least margins
+
+   ==============================  =====================================================  ===========================  ================  ================
+   figure                          least margin                                           where                        margin at 0.5 eV  margin at 0.9 eV
+   ==============================  =====================================================  ===========================  ================  ================
+   supply grid, workload activity  Metal1 0.44 um rails                                   VSS (494.08, 691.74) left    1.88              1.38
+   supply grid, bound activity     Metal1 0.44 um rails                                   VDD (758.68, 1428.84) right  1.52              1.12
+   clock nets                      clknet_4_2__f__00663_ (sg13g2_inv_16), Metal1 0.16 um  clkbuf_4_2__f__00663_/Y      2.90              2.13
+   ==============================  =====================================================  ===========================  ================  ================
+
+.. table:: Power by corner
+
+   ========  ======  ====  ==================  ==============  ==================  ==========  ==========  ============
+   activity  corner  V     clock network (mW)  registers (mW)  combinational (mW)  SRAMs (mW)  total (mW)  current (mA)
+   ========  ======  ====  ==================  ==============  ==================  ==========  ==========  ============
+   workload  slow    1.08  9.9                 11.6            4.3                 19.7        45.4        42.1
+   workload  typ     1.20  12.8                13.9            5.4                 24.2        56.3        46.9
+   workload  fast    1.32  16.5                16.8            6.8                 31.6        71.7        54.3
+   bound     slow    1.08  19.1                50.5            29.6                52.9        152.1       140.8
+   bound     typ     1.20  24.6                63.0            37.7                67.2        192.5       160.4
+   bound     fast    1.32  31.8                77.2            47.6                95.7        252.4       191.2
+   ========  ======  ====  ==================  ==============  ==================  ==========  ==========  ============
+
+.. table:: Feed points
+
+   ========  ===  ======  ==========  ============  ===========  =========
+   activity  net  points  total (mA)  largest (mA)  at (um)      mean (mA)
+   ========  ===  ======  ==========  ============  ===========  =========
+   workload  VDD  408     54.3        0.566         (759, 675)   0.133
+   workload  VSS  374     54.3        0.594         (721, 600)   0.145
+   bound     VDD  408     191.2       1.360         (2119, 825)  0.469
+   bound     VSS  374     191.2       1.339         (2157, 750)  0.511
+   ========  ===  ======  ==========  ============  ===========  =========
+
+.. table:: Feed points by region
+
+   ===  ==========  ======  ==========  ============
+   net  region      points  total (mA)  largest (mA)
+   ===  ==========  ======  ==========  ============
+   VDD  north-west  44      18.80       1.179
+   VDD  north       48      21.13       1.102
+   VDD  north-east  44      20.65       1.001
+   VDD  west        44      29.03       1.018
+   VDD  centre      48      21.15       0.879
+   VDD  east        44      20.63       1.360
+   VDD  south-west  44      18.17       0.989
+   VDD  south       48      21.21       0.788
+   VDD  south-east  44      20.41       0.917
+   VSS  north-west  48      22.02       1.119
+   VSS  north       44      21.10       0.868
+   VSS  north-east  44      24.09       0.844
+   VSS  west        48      32.60       1.014
+   VSS  centre      44      18.23       0.813
+   VSS  east        44      22.27       1.339
+   VSS  south-west  36      13.66       0.984
+   VSS  south       33      17.67       0.925
+   VSS  south-east  33      19.54       0.934
+   ===  ==========  ======  ==========  ============
+
+.. table:: Supply grid
+
+   =========  ===================  ======  ============  =============  ============  ======  ===============================
+   layer      kind                 pieces  largest (mA)  limit (mA)     derated (mA)  margin  where (um)
+   =========  ===================  ======  ============  =============  ============  ======  ===============================
+   Metal1     0.44 um              16459   0.0100        0.440          0.163         16.2    VSS (585.84, 669.06)
+   Metal1     0.44 um rails        31298   0.1462        0.440          0.163         1.1     VDD (758.68, 1428.84) right
+   Metal2     via array metal      1014    0.0039        0.880          0.326         83.5    VDD (13.99, 476.28)
+   Metal3     via array metal      1014    0.0019        0.600          0.222         116.3   VDD (13.99, 476.28)
+   Metal4     2.81 um SRAM pins    2976    0.0371        5.620          2.083         56.1    VSS (2536.51, 116.46)
+   Metal4     4.42 um SRAM pins    1024    0.0338        8.840          3.276         96.9    VSS (642.13, 1307.92)
+   Metal4     via array metal      1014    0.0023        0.600          0.222         97.8    VDD (13.99, 476.28)
+   Metal5     1.20 um              7757    0.0936        2.400          0.889         9.5     VDD (2119.48, 793.20)
+   Metal5     2.20 um              12198   0.3069        4.400          1.631         5.3     VDD (1892.14, 216.46)
+   Metal5     5.00 um              148     0.0628        10.000         3.706         59.1    VSS (1628.08, 19.96)
+   Metal5     via array metal      2276    0.0654        2.520          0.934         14.3    VSS (1929.84, 1001.10)
+   TopMetal1  2.20 um              12258   0.8355        33.000         12.230        14.6    VSS (2157.28, 751.10)
+   TopMetal1  5.00 um              572     0.0414        75.000         27.796        672.0   VSS (2610.50, 321.30)
+   TopMetal1  via array metal      38      0.5593        33.000         12.230        21.9    VDD (1892.68, 1276.10)
+   Via1       arrays               10114   0.0327        0.400 per cut  0.148         4.5     VSS (2157.28, 790.02), 5 cuts
+   Via1       single cuts          7030    0.0472        0.400 per cut  0.148         3.1     VDD (2112.24, 793.80), 1 cuts
+   Via2       arrays               10114   0.0327        0.400 per cut  0.148         4.5     VSS (2157.28, 790.02), 5 cuts
+   Via2       single cuts          7030    0.0472        0.400 per cut  0.148         3.1     VDD (2112.24, 793.69), 1 cuts
+   Via3       arrays               10114   0.0327        0.400 per cut  0.148         4.5     VSS (2157.28, 790.02), 5 cuts
+   Via3       single cuts          7030    0.0472        0.400 per cut  0.148         3.1     VDD (2112.24, 793.69), 1 cuts
+   Via4       arrays               10114   0.0327        0.400 per cut  0.148         4.5     VSS (2157.28, 790.02), 5 cuts
+   Via4       arrays at SRAM pins  11296   0.0074        0.400 per cut  0.148         19.9    VDD (2198.89, 1276.35), 12 cuts
+   Via4       single cuts          7030    0.0472        0.400 per cut  0.148         3.1     VDD (2112.24, 793.69), 1 cuts
+   TopVia1    arrays               11952   0.1141        1.400 per cut  0.519         4.5     VDD (1892.68, 367.80), 4 cuts
+   =========  ===================  ======  ============  =============  ============  ======  ===============================
+
+.. table:: Clock nets
+
+   ======================  =====  =============  ======  ============  ==============  ============  ===========  ==========  ========
+   net                     clock  driver         C (pF)  average (mA)  narrowest wire  derated (mA)  wire margin  via margin  RMS (mA)
+   ======================  =====  =============  ======  ============  ==============  ============  ===========  ==========  ========
+   clknet_4_2__f__00663_   clk    sg13g2_inv_16  0.395   0.0626        Metal1 0.16 um  0.133         2.1          2.4         0.972
+   clknet_3_4__f__00649_   clk    sg13g2_inv_16  0.362   0.0574        Metal1 0.16 um  0.133         2.3          2.6         0.872
+   clknet_3_1__f__00649_   clk    sg13g2_inv_16  0.361   0.0571        Metal1 0.16 um  0.133         2.3          2.6         0.883
+   clknet_4_15__f__00665_  clk    sg13g2_inv_16  0.360   0.0570        Metal1 0.16 um  0.133         2.3          2.6         0.862
+   clknet_4_14__f__00665_  clk    sg13g2_inv_16  0.359   0.0568        Metal1 0.16 um  0.133         2.3          2.6         0.856
+   clknet_3_2__f__00649_   clk    sg13g2_inv_16  0.358   0.0568        Metal1 0.16 um  0.133         2.4          2.6         0.880
+   clknet_3_3__f__00649_   clk    sg13g2_inv_16  0.357   0.0566        Metal1 0.16 um  0.133         2.4          2.6         0.867
+   clknet_4_13__f__00663_  clk    sg13g2_inv_16  0.356   0.0564        Metal1 0.16 um  0.133         2.4          2.6         0.895
+   ======================  =====  =============  ======  ============  ==============  ============  ===========  ==========  ========
+
