@@ -19,35 +19,43 @@ proc repeater_output {inst} {
     return ""
 }
 
-# Walk each clock from its port through repeaters and clock gates
+# Walk each clock from its port through repeaters and clock gates. A net is part of the drawn
+# trunk if it has the trunk's wiring rule, and gated if a clock gate lies between it and the port.
 set clock_nets {}
+set kinds {}
 foreach clock {clk hclk} {
-    set queue [list [[$block findBTerm $clock] getNet]]
+    set queue [list [list [[$block findBTerm $clock] getNet] tree]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net kind
         set queue [lrange $queue 1 end]
         if {[dict exists $clock_nets [$net getName]]} continue
         dict set clock_nets [$net getName] $clock
+        set rule [$net getNonDefaultRule]
+        dict set kinds [$net getName] [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk" ? "trunk" : $kind}]
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {$master in $clock_gates} {
                 if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend queue [[$inst findITerm GCLK] getNet]
+                    lappend queue [list [[$inst findITerm GCLK] getNet] gated]
                 }
                 continue
             }
             if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
             set output [repeater_output $inst]
-            if {$output ne "" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            if {$output ne "" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $kind] }
         }
     }
+}
+if {[lsearch [dict values $kinds] trunk] < 0} {
+    puts "FAIL no clock net has the trunk's wiring rule"
+    exit 1
 }
 puts "clock nets: [dict size $clock_nets]"
 
 set output [open $out_dir/clock_nets.csv w]
-puts $output "net,clock,period_ns,driver,driver_cell,loads,capacitance_f,slew_ns,wires,vias"
+puts $output "net,clock,kind,period_ns,driver,driver_cell,loads,capacitance_f,slew_ns,wires,vias"
 dict for {name clock} $clock_nets {
     set net [$block findNet $name]
 
@@ -108,6 +116,6 @@ dict for {name clock} $clock_nets {
     dict for {layer width} $wires { lappend wire_list "$layer:[format %.3f $width]" }
     set via_list {}
     dict for {layer cuts} $vias { lappend via_list "$layer:$cuts" }
-    puts $output [join [list $name $clock [get_property [get_clocks $clock] period] $driver $cell $loads $capacitance $slew [join $wire_list " "] [join $via_list " "]] ,]
+    puts $output [join [list $name $clock [dict get $kinds $name] [get_property [get_clocks $clock] period] $driver $cell $loads $capacitance $slew [join $wire_list " "] [join $via_list " "]] ,]
 }
 close $output

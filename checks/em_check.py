@@ -219,7 +219,8 @@ def judge_grid(folder, net, limits, factor, volts, total_power):
                 kind = "arrays at SRAM pins"
             else:
                 kind = "arrays" if cuts > 1 else "single cuts"
-            record(("via", cut_layer, kind), current_ma / cuts, via_limit_ma(limits, cut_layer), f"{where}, {cuts:g} cuts")
+            record(("via", cut_layer, kind), current_ma / cuts, via_limit_ma(limits, cut_layer),
+                   f"{where}, {cuts:g} cut{'' if cuts == 1 else 's'}")
         else:
             horizontal = abs(y0 - y1) < SNAP
             candidates = [(box, item) for box, item in wires[layer0].at(x0, y0)
@@ -235,6 +236,8 @@ def judge_grid(folder, net, limits, factor, volts, total_power):
                 name = f"{width:.2f} um SRAM pins"
             elif item == "via":
                 name = "via array metal"
+            elif layer0 == "Metal1":
+                name = f"{width:.2f} um rails, grid analysis"
             else:
                 name = f"{width:.2f} um"
             record(("wire", layer0, name), current_ma, wire_limit_ma(limits, layer0, width), where)
@@ -364,7 +367,7 @@ def regions(feeds, die):
 
 def judge_clocks(path, limits, factor, volts):
     nets = []
-    for row in read_csv(path, ["net", "clock", "period_ns", "driver", "driver_cell", "loads", "capacitance_f",
+    for row in read_csv(path, ["net", "clock", "kind", "period_ns", "driver", "driver_cell", "loads", "capacitance_f",
                                "slew_ns", "wires", "vias"]):
         capacitance = number(row["capacitance_f"], path)
         period = number(row["period_ns"], path) * 1e-9
@@ -388,7 +391,7 @@ def judge_clocks(path, limits, factor, volts):
             vias.append((via_limit_ma(limits, layer) * int(cuts), layer, int(cuts)))
         via = min(vias) if vias else None
         nets.append({
-            "net": row["net"], "clock": row["clock"], "driver": row["driver"], "cell": row["driver_cell"],
+            "net": row["net"], "clock": row["clock"], "kind": row["kind"], "driver": row["driver"], "cell": row["driver_cell"],
             "loads": int(row["loads"]), "capacitance_pf": capacitance * 1e12, "slew_ps": slew * 1e12,
             "average_ma": average_ma, "rms_ma": rms_ma,
             "wire": f"{wire_layer} {wire_width:.2f} um", "wire_limit_ma": wire_limit,
@@ -535,7 +538,7 @@ def main():
                 else:
                     merged[key]["count"] += entry["count"]
         net, rail = max(rails, key=lambda item: item[1]["ratio"])
-        merged[("wire", "Metal1", f"{rail['width']:.2f} um rails")] = {
+        merged[("wire", "Metal1", f"{rail['width']:.2f} um rails, cell currents")] = {
             "count": sum(item[1]["segments"] for item in rails), "ratio": rail["ratio"],
             "current_ma": rail["current_ma"], "limit_ma": rail["limit_ma"], "where": rail["where"], "net": net}
         order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
@@ -545,7 +548,7 @@ def main():
             limit_text = f"{entry['limit_ma']:.3f}" + (" per cut" if kind == "via" else "")
             if activity == "bound":
                 rows.append([layer, name, entry["count"], f"{entry['current_ma']:.4f}", limit_text,
-                             f"{entry['limit_ma'] * factor:.3f}", f"{1.0 / entry['ratio']:.1f}" if entry["ratio"] > 0 else "-",
+                             f"{entry['limit_ma'] * factor:.3f}", f"{1.0 / entry['ratio']:.2f}" if entry["ratio"] > 0 else "-",
                              f"{entry['net']} {entry['where']}"])
             if entry["ratio"] > 1.0:
                 failures.append(f"{activity}: {layer} {name} carries {entry['current_ma']:.4f} mA at {entry['net']} "
@@ -570,8 +573,8 @@ def main():
     rows = []
     for net in clocks[:8]:
         rows.append([net["net"], net["clock"], net["cell"], f"{net['capacitance_pf']:.3f}", f"{net['average_ma']:.4f}",
-                     net["wire"], f"{net['wire_limit_ma'] * factor:.3f}", f"{1.0 / net['wire_ratio']:.1f}",
-                     f"{1.0 / net['via_ratio']:.1f}" if net["via_ratio"] > 0 else "-", f"{net['rms_ma']:.3f}"])
+                     net["wire"], f"{net['wire_limit_ma'] * factor:.3f}", f"{1.0 / net['wire_ratio']:.2f}",
+                     f"{1.0 / net['via_ratio']:.2f}" if net["via_ratio"] > 0 else "-", f"{net['rms_ma']:.3f}"])
     for net in clocks:
         if net["wire_ratio"] > 1.0:
             failures.append(f"clock net {net['net']} carries {net['average_ma']:.4f} mA on {net['wire']}, over the "
@@ -582,11 +585,30 @@ def main():
     worst = clocks[0]
     summary.append(("clock nets", f"{worst['net']} ({worst['cell']}), {worst['wire']}", worst["driver"],
                     max(worst["wire_ratio"], worst["via_ratio"])))
+    rows = []
+    for clock in ("clk", "hclk"):
+        for kind in ("trunk", "tree", "gated"):
+            group = [net for net in clocks if net["clock"] == clock and net["kind"] == kind]
+            if not group:
+                continue
+            least = group[0]
+            rows.append([clock, kind, len(group), f"{max(net['capacitance_pf'] for net in group):.3f}",
+                         f"{max(net['average_ma'] for net in group):.4f}", least["net"], least["wire"],
+                         f"{1.0 / least['wire_ratio']:.2f}", f"{1.0 / least['via_ratio']:.2f}" if least["via_ratio"] > 0 else "-",
+                         f"{max(net['rms_ma'] for net in group):.3f}"])
+    if not any(row[1] == "trunk" for row in rows):
+        print("FAIL no trunk among the clock nets")
+        return 1
+    kind_table = table(["clock", "part", "nets", "largest C (pF)", "largest average (mA)", "least margin",
+                        "its narrowest wire", "wire margin", "via margin", "largest RMS (mA)"], rows)
+    tables.append(("Clock nets by part", kind_table))
     clock_table = table(["net", "clock", "driver", "C (pF)", "average (mA)", "narrowest wire", "derated (mA)",
                          "wire margin", "via margin", "RMS (mA)"], rows)
     tables.append(("Clock nets", clock_table))
     say(f"Clock nets at {clock_volts:.2f} V: {len(clocks)} nets, the least margin first")
     say(clock_table)
+    say("By part of the tree")
+    say(kind_table)
     say("")
 
     rows = []

@@ -5,8 +5,8 @@
    ==============================  =====================================================  ===========================  ================  ================
    figure                          least margin                                           where                        margin at 0.5 eV  margin at 0.9 eV
    ==============================  =====================================================  ===========================  ================  ================
-   supply grid, workload activity  Metal1 0.44 um rails                                   VSS (494.08, 691.74) left    1.88              1.38
-   supply grid, bound activity     Metal1 0.44 um rails                                   VDD (758.68, 1428.84) right  1.52              1.12
+   supply grid, workload activity  Metal1 0.44 um rails, cell currents                    VSS (494.08, 691.74) left    1.88              1.38
+   supply grid, bound activity     Metal1 0.44 um rails, cell currents                    VDD (758.68, 1428.84) right  1.52              1.12
    clock nets                      clknet_4_2__f__00663_ (sg13g2_inv_16), Metal1 0.16 um  clkbuf_4_2__f__00663_/Y      2.90              2.13
    ==============================  =====================================================  ===========================  ================  ================
 
@@ -61,47 +61,56 @@
 
 .. table:: Supply grid
 
-   =========  ===================  ======  ============  =============  ============  ======  ===============================
-   layer      kind                 pieces  largest (mA)  limit (mA)     derated (mA)  margin  where (um)
-   =========  ===================  ======  ============  =============  ============  ======  ===============================
-   Metal1     0.44 um              16459   0.0100        0.440          0.163         16.2    VSS (585.84, 669.06)
-   Metal1     0.44 um rails        31298   0.1462        0.440          0.163         1.1     VDD (758.68, 1428.84) right
-   Metal2     via array metal      1014    0.0039        0.880          0.326         83.5    VDD (13.99, 476.28)
-   Metal3     via array metal      1014    0.0019        0.600          0.222         116.3   VDD (13.99, 476.28)
-   Metal4     2.81 um SRAM pins    2976    0.0371        5.620          2.083         56.1    VSS (2536.51, 116.46)
-   Metal4     4.42 um SRAM pins    1024    0.0338        8.840          3.276         96.9    VSS (642.13, 1307.92)
-   Metal4     via array metal      1014    0.0023        0.600          0.222         97.8    VDD (13.99, 476.28)
-   Metal5     1.20 um              7757    0.0936        2.400          0.889         9.5     VDD (2119.48, 793.20)
-   Metal5     2.20 um              12198   0.3069        4.400          1.631         5.3     VDD (1892.14, 216.46)
-   Metal5     5.00 um              148     0.0628        10.000         3.706         59.1    VSS (1628.08, 19.96)
-   Metal5     via array metal      2276    0.0654        2.520          0.934         14.3    VSS (1929.84, 1001.10)
-   TopMetal1  2.20 um              12258   0.8355        33.000         12.230        14.6    VSS (2157.28, 751.10)
-   TopMetal1  5.00 um              572     0.0414        75.000         27.796        672.0   VSS (2610.50, 321.30)
-   TopMetal1  via array metal      38      0.5593        33.000         12.230        21.9    VDD (1892.68, 1276.10)
-   Via1       arrays               10114   0.0327        0.400 per cut  0.148         4.5     VSS (2157.28, 790.02), 5 cuts
-   Via1       single cuts          7030    0.0472        0.400 per cut  0.148         3.1     VDD (2112.24, 793.80), 1 cuts
-   Via2       arrays               10114   0.0327        0.400 per cut  0.148         4.5     VSS (2157.28, 790.02), 5 cuts
-   Via2       single cuts          7030    0.0472        0.400 per cut  0.148         3.1     VDD (2112.24, 793.69), 1 cuts
-   Via3       arrays               10114   0.0327        0.400 per cut  0.148         4.5     VSS (2157.28, 790.02), 5 cuts
-   Via3       single cuts          7030    0.0472        0.400 per cut  0.148         3.1     VDD (2112.24, 793.69), 1 cuts
-   Via4       arrays               10114   0.0327        0.400 per cut  0.148         4.5     VSS (2157.28, 790.02), 5 cuts
-   Via4       arrays at SRAM pins  11296   0.0074        0.400 per cut  0.148         19.9    VDD (2198.89, 1276.35), 12 cuts
-   Via4       single cuts          7030    0.0472        0.400 per cut  0.148         3.1     VDD (2112.24, 793.69), 1 cuts
-   TopVia1    arrays               11952   0.1141        1.400 per cut  0.519         4.5     VDD (1892.68, 367.80), 4 cuts
-   =========  ===================  ======  ============  =============  ============  ======  ===============================
+   =========  ============================  ======  ============  =============  ============  ======  ===============================
+   layer      kind                          pieces  largest (mA)  limit (mA)     derated (mA)  margin  where (um)
+   =========  ============================  ======  ============  =============  ============  ======  ===============================
+   Metal1     0.44 um rails, cell currents  31298   0.1462        0.440          0.163         1.12    VDD (758.68, 1428.84) right
+   Metal1     0.44 um rails, grid analysis  16459   0.0100        0.440          0.163         16.24   VSS (585.84, 669.06)
+   Metal2     via array metal               1014    0.0039        0.880          0.326         83.54   VDD (13.99, 476.28)
+   Metal3     via array metal               1014    0.0019        0.600          0.222         116.30  VDD (13.99, 476.28)
+   Metal4     2.81 um SRAM pins             2976    0.0371        5.620          2.083         56.11   VSS (2536.51, 116.46)
+   Metal4     4.42 um SRAM pins             1024    0.0338        8.840          3.276         96.90   VSS (642.13, 1307.92)
+   Metal4     via array metal               1014    0.0023        0.600          0.222         97.83   VDD (13.99, 476.28)
+   Metal5     1.20 um                       7757    0.0936        2.400          0.889         9.50    VDD (2119.48, 793.20)
+   Metal5     2.20 um                       12198   0.3069        4.400          1.631         5.31    VDD (1892.14, 216.46)
+   Metal5     5.00 um                       148     0.0628        10.000         3.706         59.05   VSS (1628.08, 19.96)
+   Metal5     via array metal               2276    0.0654        2.520          0.934         14.27   VSS (1929.84, 1001.10)
+   TopMetal1  2.20 um                       12258   0.8355        33.000         12.230        14.64   VSS (2157.28, 751.10)
+   TopMetal1  5.00 um                       572     0.0414        75.000         27.796        672.05  VSS (2610.50, 321.30)
+   TopMetal1  via array metal               38      0.5593        33.000         12.230        21.87   VDD (1892.68, 1276.10)
+   Via1       arrays                        10114   0.0327        0.400 per cut  0.148         4.53    VSS (2157.28, 790.02), 5 cuts
+   Via1       single cuts                   7030    0.0472        0.400 per cut  0.148         3.14    VDD (2112.24, 793.80), 1 cut
+   Via2       arrays                        10114   0.0327        0.400 per cut  0.148         4.53    VSS (2157.28, 790.02), 5 cuts
+   Via2       single cuts                   7030    0.0472        0.400 per cut  0.148         3.14    VDD (2112.24, 793.69), 1 cut
+   Via3       arrays                        10114   0.0327        0.400 per cut  0.148         4.53    VSS (2157.28, 790.02), 5 cuts
+   Via3       single cuts                   7030    0.0472        0.400 per cut  0.148         3.14    VDD (2112.24, 793.69), 1 cut
+   Via4       arrays                        10114   0.0327        0.400 per cut  0.148         4.53    VSS (2157.28, 790.02), 5 cuts
+   Via4       arrays at SRAM pins           11296   0.0074        0.400 per cut  0.148         19.92   VDD (2198.89, 1276.35), 12 cuts
+   Via4       single cuts                   7030    0.0472        0.400 per cut  0.148         3.14    VDD (2112.24, 793.69), 1 cut
+   TopVia1    arrays                        11952   0.1141        1.400 per cut  0.519         4.55    VDD (1892.68, 367.80), 4 cuts
+   =========  ============================  ======  ============  =============  ============  ======  ===============================
+
+.. table:: Clock nets by part
+
+   =====  =====  ====  ==============  ====================  ==========================  ==================  ===========  ==========  ================
+   clock  part   nets  largest C (pF)  largest average (mA)  least margin                its narrowest wire  wire margin  via margin  largest RMS (mA)
+   =====  =====  ====  ==============  ====================  ==========================  ==================  ===========  ==========  ================
+   clk    trunk  5     0.208           0.0329                clk_root_out                Metal2 0.20 um      6.76         4.51        0.645
+   clk    tree   260   0.174           0.0276                clknet_leaf_0_clk_root_out  Metal2 0.20 um      8.05         5.36        0.578
+   clk    gated  1071  0.395           0.0626                clknet_4_2__f__00663_       Metal1 0.16 um      2.13         2.37        0.972
+   hclk   tree   18    0.074           0.0065                hclk                        Metal1 0.16 um      20.61        22.90       0.232
+   hclk   gated  143   0.362           0.0315                clknet_3_1__f__00652_       Metal1 0.16 um      4.23         4.71        0.661
+   =====  =====  ====  ==============  ====================  ==========================  ==================  ===========  ==========  ================
 
 .. table:: Clock nets
 
-   ======================  =====  =============  ======  ============  ==============  ============  ===========  ==========  ========
-   net                     clock  driver         C (pF)  average (mA)  narrowest wire  derated (mA)  wire margin  via margin  RMS (mA)
-   ======================  =====  =============  ======  ============  ==============  ============  ===========  ==========  ========
-   clknet_4_2__f__00663_   clk    sg13g2_inv_16  0.395   0.0626        Metal1 0.16 um  0.133         2.1          2.4         0.972
-   clknet_3_4__f__00649_   clk    sg13g2_inv_16  0.362   0.0574        Metal1 0.16 um  0.133         2.3          2.6         0.872
-   clknet_3_1__f__00649_   clk    sg13g2_inv_16  0.361   0.0571        Metal1 0.16 um  0.133         2.3          2.6         0.883
-   clknet_4_15__f__00665_  clk    sg13g2_inv_16  0.360   0.0570        Metal1 0.16 um  0.133         2.3          2.6         0.862
-   clknet_4_14__f__00665_  clk    sg13g2_inv_16  0.359   0.0568        Metal1 0.16 um  0.133         2.3          2.6         0.856
-   clknet_3_2__f__00649_   clk    sg13g2_inv_16  0.358   0.0568        Metal1 0.16 um  0.133         2.4          2.6         0.880
-   clknet_3_3__f__00649_   clk    sg13g2_inv_16  0.357   0.0566        Metal1 0.16 um  0.133         2.4          2.6         0.867
-   clknet_4_13__f__00663_  clk    sg13g2_inv_16  0.356   0.0564        Metal1 0.16 um  0.133         2.4          2.6         0.895
-   ======================  =====  =============  ======  ============  ==============  ============  ===========  ==========  ========
+   ====  =====  ======  ======  ============  ==========================  ==============  ===========  ==========  ========
+   net   clock  driver  C (pF)  average (mA)  narrowest wire              derated (mA)    wire margin  via margin  RMS (mA)
+   ====  =====  ======  ======  ============  ==========================  ==============  ===========  ==========  ========
+   clk   trunk  5       0.208   0.0329        clk_root_out                Metal2 0.20 um  6.76         4.51        0.645
+   clk   tree   260     0.174   0.0276        clknet_leaf_0_clk_root_out  Metal2 0.20 um  8.05         5.36        0.578
+   clk   gated  1071    0.395   0.0626        clknet_4_2__f__00663_       Metal1 0.16 um  2.13         2.37        0.972
+   hclk  tree   18      0.074   0.0065        hclk                        Metal1 0.16 um  20.61        22.90       0.232
+   hclk  gated  143     0.362   0.0315        clknet_3_1__f__00652_       Metal1 0.16 um  4.23         4.71        0.661
+   ====  =====  ======  ======  ============  ==========================  ==============  ===========  ==========  ========
 
