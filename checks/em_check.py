@@ -494,7 +494,7 @@ def main():
                         + [f"{row['Total'] * 1e3:.1f}", f"{row['Total'] / row['volts'] * 1e3:.1f}"])
     power_table = table(["activity", "corner", "V"] + [label + " (mW)" for _, label in GROUPS]
                         + ["total (mW)", "current (mA)"], rows)
-    tables.append(("Power by corner", power_table))
+    tables.append(("power", "Power by corner", power_table))
     say("Power of the final layout")
     say(power_table)
     say(f"Most current at the {corner} corner; the bound gives data nets {arguments.bound_rate} transitions a core clock period.")
@@ -510,13 +510,13 @@ def main():
             rows.append([activity, net, len(feeds), f"{sum(currents) * 1e3:.1f}", f"{top[2] * 1e3:.3f}",
                          f"({top[0]:.0f}, {top[1]:.0f})", f"{sum(currents) / len(currents) * 1e3:.3f}"])
     feed_table = table(["activity", "net", "points", "total (mA)", "largest (mA)", "at (um)", "mean (mA)"], rows)
-    tables.append(("Feed points", feed_table))
+    tables.append(("feed", "Feed points", feed_table))
     rows = []
     for net in ("VDD", "VSS"):
         for name, (count, total, largest) in regions(grid["bound", net][2], die).items():
             rows.append([net, name, count, f"{total * 1e3:.2f}", f"{largest * 1e3:.3f}"])
     region_table = table(["net", "region", "points", "total (mA)", "largest (mA)"], rows)
-    tables.append(("Feed points by region", region_table))
+    tables.append(("feed", "Feed points by region", region_table))
     say(f"Feed points at the {corner} corner")
     say(feed_table)
     say("By region, with the bound activity")
@@ -558,7 +558,7 @@ def main():
                         f"{worst[1]['net']} {worst[1]['where']}", worst[1]["ratio"]))
     grid_table = table(["layer", "kind", "pieces", "largest (mA)", "limit (mA)", "derated (mA)", "margin",
                         "where (um)"], rows)
-    tables.append(("Supply grid", grid_table))
+    tables.append(("grid", "Supply grid", grid_table))
     say(f"Supply grid at the {corner} corner with the bound activity (margin = derated limit / largest current)")
     say(grid_table)
     for activity in ACTIVITIES:
@@ -601,10 +601,10 @@ def main():
         return 1
     kind_table = table(["clock", "part", "nets", "largest C (pF)", "largest average (mA)", "least margin",
                         "its narrowest wire", "wire margin", "via margin", "largest RMS (mA)"], rows)
-    tables.append(("Clock nets by part", kind_table))
+    tables.append(("clock", "Clock nets by part", kind_table))
     clock_table = table(["net", "clock", "driver", "C (pF)", "average (mA)", "narrowest wire", "derated (mA)",
                          "wire margin", "via margin", "RMS (mA)"], rows)
-    tables.append(("Clock nets", clock_table))
+    tables.append(("clock", "Clock nets", clock_table))
     say(f"Clock nets at {clock_volts:.2f} V: {len(clocks)} nets, the least margin first")
     say(clock_table)
     say("By part of the tree")
@@ -615,7 +615,7 @@ def main():
     for item, place, where, ratio in summary:
         rows.append([item, place, where] + [f"{factor_at / (ratio * factor):.2f}" for factor_at in factors])
     summary_table = table(["figure", "least margin", "where", *[f"margin at {energy} eV" for energy in span]], rows)
-    tables.insert(0, ("Least margins", summary_table))
+    tables.insert(0, ("least", "Least margins", summary_table))
     say(f"Least margins over the span of activation energy (exponent {limits['black']['current_exponent']:g})")
     say(summary_table)
     say("")
@@ -629,9 +629,14 @@ def main():
         handle.write(text)
     with open(arguments.tables, "w") as handle:
         handle.write(".. Written by checks/em_check.py (make em) from the final layout.\n\n")
-        for title, body in tables:
-            indented = "\n".join("   " + line for line in body.splitlines())
-            handle.write(f".. table:: {title}\n\n{indented}\n\n")
+        # Markers let the integration notes include the tables one group at a time
+        for group in ("least", "power", "feed", "grid", "clock"):
+            handle.write(f".. table-{group}-start\n\n")
+            for key, title, body in tables:
+                if key == group:
+                    indented = "\n".join("   " + line for line in body.splitlines())
+                    handle.write(f".. table:: {title}\n\n{indented}\n\n")
+            handle.write(f".. table-{group}-end\n\n")
     print(text, end="")
     return 1 if failures else 0
 

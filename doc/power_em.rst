@@ -1,5 +1,7 @@
 .. Written by checks/em_check.py (make em) from the final layout.
 
+.. table-least-start
+
 .. table:: Least margins
 
    ==============================  =====================================================  ===========================  ================  ================
@@ -9,6 +11,10 @@
    supply grid, bound activity     Metal1 0.44 um rails, cell currents                    VDD (758.68, 1428.84) right  1.52              1.12
    clock nets                      clknet_4_2__f__00663_ (sg13g2_inv_16), Metal1 0.16 um  clkbuf_4_2__f__00663_/Y      2.90              2.13
    ==============================  =====================================================  ===========================  ================  ================
+
+.. table-least-end
+
+.. table-power-start
 
 .. table:: Power by corner
 
@@ -22,6 +28,10 @@
    bound     typ     1.20  24.6                63.0            37.7                67.2        192.5       160.4
    bound     fast    1.32  31.8                77.2            47.6                95.7        252.4       191.2
    ========  ======  ====  ==================  ==============  ==================  ==========  ==========  ============
+
+.. table-power-end
+
+.. table-feed-start
 
 .. table:: Feed points
 
@@ -59,6 +69,10 @@
    VSS  south-east  33      19.54       0.934
    ===  ==========  ======  ==========  ============
 
+.. table-feed-end
+
+.. table-grid-start
+
 .. table:: Supply grid
 
    =========  ============================  ======  ============  =============  ============  ======  ===============================
@@ -90,6 +104,10 @@
    TopVia1    arrays                        11952   0.1141        1.400 per cut  0.519         4.55    VDD (1892.68, 367.80), 4 cuts
    =========  ============================  ======  ============  =============  ============  ======  ===============================
 
+.. table-grid-end
+
+.. table-clock-start
+
 .. table:: Clock nets by part
 
    =====  =====  ====  ==============  ====================  ==========================  ==================  ===========  ==========  ================
@@ -113,4 +131,6 @@
    hclk  tree   18      0.074   0.0065        hclk                        Metal1 0.16 um  20.61        22.90       0.232
    hclk  gated  143     0.362   0.0315        clknet_3_1__f__00652_       Metal1 0.16 um  4.23         4.71        0.661
    ====  =====  ======  ======  ============  ==========================  ==============  ===========  ==========  ========
+
+.. table-clock-end
 

@@ -8,3 +8,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 009-outline-3-2,signoff,0.555,0.00,0.066,0,0,2422336
 010-gates-at-registers,signoff,0.647,0.00,0.060,0,0,2419755
 011-release-clean-clone,signoff,0.647,0.00,0.060,0,0,2419759
+012-power-em,em,,,,,,
