@@ -32,9 +32,12 @@ foreach file [list $build_dir/fill.odb $spef] {
         exit 1
     }
 }
+# Functional mode: the flow's own reading leaves scan_en free, but power is judged with scan held off
 open_stage fill
 load_libraries $corner
-read_tree_constraints
+set clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Activity
