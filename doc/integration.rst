@@ -114,7 +114,7 @@ The bound is vectorless. Clocks run at their rate with every clock gate
 open, and every data net toggles 0.5 times a core clock period, which is
 what uncorrelated pixel data does at one pixel a cycle. Glitches are not
 counted. No stream of real images comes near that rate, so the bound is the
-figure for the chip's worst-case budget: 252 mW and 191 mA at the fast
+figure for the chip's worst-case budget: 251 mW and 190 mA at the fast
 corner.
 
 .. include:: power_em.rst
@@ -142,7 +142,7 @@ and the feed points of each net add up to the cells' supply current within
    :start-after: .. table-feed-start
    :end-before: .. table-feed-end
 
-The largest feed carries 1.36 mA under the bound, at x = 2119 um, y = 825 um
+The largest feed carries 1.35 mA under the bound, at x = 2119 um, y = 825 um
 in the east of the middle band. One TopVia2 cut carries that within its
 derated limit of 3.7 mA (see below), so the chip's via arrays at the
 crossings are sized by its own rules, not by the block's current.
@@ -394,8 +394,8 @@ DRC and LVS                            0 markers, LVS clean         010
 Liberty against own timing, largest    6.1 ps at slow, 3.2 ps at    010
 difference                             fast
 power, workload, typical (fast)        56.3 mW (71.7 mW)            012
-power, vectorless bound, fast          252.4 mW, 191.2 mA           012
-largest feed-point current, bound      1.36 mA (``VDD``)            012
+power, vectorless bound, fast          250.6 mW, 189.9 mA           012
+largest feed-point current, bound      1.35 mA (``VDD``)            012
 least EM margin, supply grid, bound    1.12, Metal1 rail            012
 least EM margin, clock nets            2.13, gated branch on Metal1 012
 =====================================  ===========================  =====

@@ -2,7 +2,7 @@
 012: power by corner, feed-point currents and electromigration
 ===============================================================
 
-We ran ``make em`` at commit ``be643c1`` on the layout of release 1.0, the
+We ran ``make em`` at commit ``52b992e`` on the layout of release 1.0, the
 same ``fill.def`` as runs 010 and 011. It found no figure over its derated
 limit, so the layout stays as released. The integration notes (Power and
 reliability) give the method, and ``doc/power_em.rst`` holds every table
@@ -29,8 +29,9 @@ cell pin, so the dump now takes the pins of every cell too.
 Method and assumptions
 ======================
 
-Power comes from the router's power analysis with the hand-off SPEF, one
-corner a session. The bound gives every data net 0.5 transitions a core
+Power comes from the router's power analysis with the hand-off SPEF and the
+functional constraints (``scan_en`` and ``test_mode`` low), one corner a
+session. The bound gives every data net 0.5 transitions a core
 clock period and runs clocks at their rate with their gates open. The fast
 corner draws the most current with either activity, so the grid analysis
 runs there at 1.32 V, fed at the 408 ``VDD`` and 374 ``VSS`` crossings of
@@ -58,16 +59,16 @@ derated limit over the largest current.
 =========  =================================  ============  ============  ======
 layer      kind                               largest (mA)  derated (mA)  margin
 =========  =================================  ============  ============  ======
-Metal1     0.44 um rails, from cell currents  0.1462        0.163         1.12
-Metal1     0.44 um rails, grid analysis       0.0100        0.163         16.24
+Metal1     0.44 um rails, from cell currents  0.1457        0.163         1.12
+Metal1     0.44 um rails, grid analysis       0.0100        0.163         16.23
 Metal4     2.81 um SRAM pins                  0.0371        2.083         56.11
-Metal5     1.20 um straps                     0.0936        0.889         9.50
+Metal5     1.20 um straps                     0.0930        0.889         9.56
 Metal5     2.20 um SRAM straps                0.3069        1.631         5.31
-Metal5     5.00 um ring                       0.0628        3.706         59.05
-TopMetal1  2.20 um straps                     0.8355        12.230        14.64
-TopMetal1  5.00 um ring                       0.0414        27.796        672.05
-Via1-4     arrays under TopMetal1, ring       0.0327 a cut  0.148         4.53
-Via1-4     single cuts under Metal5 straps    0.0472 a cut  0.148         3.14
+Metal5     5.00 um ring                       0.0628        3.706         59.06
+TopMetal1  2.20 um straps                     0.8284        12.230        14.76
+TopMetal1  5.00 um ring                       0.0413        27.796        673.35
+Via1-4     arrays under TopMetal1, ring       0.0325 a cut  0.148         4.56
+Via1-4     single cuts under Metal5 straps    0.0470 a cut  0.148         3.15
 Via4       arrays at SRAM pins                0.0074 a cut  0.148         19.92
 TopVia1    arrays                             0.1141 a cut  0.519         4.55
 =========  =================================  ============  ============  ======
@@ -88,13 +89,15 @@ The rail with the least margin has three clock inverters and buffers of
 size 16 within 30 um of its via stack, on gated branches that the bound
 runs all the time. The trunk's narrowest wire, 0.20 um on Metal2 where it
 meets the buffers' pins, has a margin of 6.76. Power at the fast corner is 71.7 mW with the workload's
-activity and 252.4 mW under the bound, and the largest feed point carries
-1.36 mA under the bound.
+activity and 250.6 mW under the bound, and the largest feed point carries
+1.35 mA under the bound.
 
 While the check was written, a stack of single cuts on Via1 to Via4 at one
 place was first counted as one array shared by four vias, which read 0.189
 mA a cut, over the limit. The arrays are now told apart by their layers, and
-that stack carries 0.047 mA a cut.
+that stack carries 0.047 mA a cut. A first version also read the
+constraints as the flow does, with ``scan_en`` free, so the bound toggled the
+scan enable tree as well: 252.4 mW at the fast corner in place of 250.6 mW.
 
 Checks on spoiled inputs
 ========================
