@@ -397,7 +397,7 @@ power, workload, typical (fast)        56.3 mW (71.7 mW)            012
 power, vectorless bound, fast          250.6 mW, 189.9 mA           012
 largest feed-point current, bound      1.35 mA (``VDD``)            012
 least EM margin, supply grid, bound    1.12, Metal1 rail            012
-least EM margin, clock nets            2.13, gated branch on Metal1 012
+least EM margin, clock nets            2.13, gated clock branch     012
 =====================================  ===========================  =====
 
 Known weaknesses
