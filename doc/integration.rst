@@ -144,8 +144,7 @@ and the feed points of each net add up to the cells' supply current within
 
 The largest feed carries 1.35 mA under the bound, at x = 2119 um, y = 825 um
 in the east of the middle band. One TopVia2 cut carries that within its
-derated limit of 3.7 mA (see below), so the chip's via arrays at the
-crossings are sized by its own rules, not by the block's current.
+derated limit of 3.7 mA (see below).
 
 Electromigration
 ----------------
@@ -187,11 +186,13 @@ to distance, and the larger end of each rail segment is judged.
    :start-after: .. table-grid-start
    :end-before: .. table-grid-end
 
-The least margin, 1.12 under the bound and 1.38 with the workload's
-activity, is on a ``VDD`` rail at x = 758.68 um, y = 1428.84 um, right of
-a TopMetal1 via stack. Three clock inverters and buffers of size 16 sit
-within 30 um of the stack on that rail, and the bound runs their gated
-branch all the time. Every other part of the grid has a margin of 3 or more.
+The least margin under the bound, 1.12, is on a ``VDD`` rail at
+x = 758.68 um, y = 1428.84 um, right of a TopMetal1 via stack. Three clock
+inverters and buffers of size 16 sit within 30 um of the stack on that rail,
+and the bound runs their gated branches all the time. With the workload's
+activity the least margin is 1.38, on a ``VSS`` rail at x = 494.08 um,
+y = 691.74 um. Apart from the Metal1 rails, every part of the grid has a
+margin of 3.15 or more.
 
 For each clock net, the average current at its driver is C V f, with the
 net's extracted and pin capacitance at the fast corner, the highest supply
