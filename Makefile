@@ -17,7 +17,7 @@ include checks/em.mk
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test ci model-test cases cases-check bench xcheck xcheck-bad
+.PHONY: help test ci model-test cases cases-check grade-design-check grade-design-check-bad bench xcheck xcheck-bad
 
 help:
 	@echo "make test        the CI run: model, cases, bench, coverage and mutants, flow through placement with its checks"
@@ -29,7 +29,7 @@ help:
 
 test: ci
 
-ci: model-test cases-check bench ci-flow ci-flow-bad-sdc equiv early check-floorplan check-floorplan-bad xcheck xcheck-bad
+ci: model-test cases-check grade-design-check grade-design-check-bad bench ci-flow ci-flow-bad-sdc equiv early check-floorplan check-floorplan-bad xcheck xcheck-bad
 	@echo "ci: all steps passed"
 
 # Reference model and generated cases
@@ -45,6 +45,14 @@ cases-check:
 	python3 model/make_cases.py --cases tests/cases/cases.json --out build/cases > build/cases.log
 	for case in $$(ls build/cases); do diff -r -q tests/cases/$$case build/cases/$$case || exit 1; done
 	@echo "cases: the committed files match the generator"
+
+# The 133 MHz grade's design file is design.json with the core clock at 7.5 ns
+grade-design-check:
+	python3 signoff/grade_design.py --period 7.5 --out signoff/design_133.json --check
+
+grade-design-check-bad:
+	@if python3 signoff/grade_design.py --period 7.4 --out signoff/design_133.json --check; then \
+		echo "the grade's design file passed against another period"; exit 1; fi
 
 # RTL, bench and mutants through the sign-off command
 # Coverage joins at RTL freeze

@@ -1,7 +1,10 @@
 # fusion_blender, functional mode
 
 # Core clock
+# 8.333 ns (120 MHz) as specified. A speed grade gives its own period in the variable
+# CLK_PERIOD_NS: 7.5 ns (133 MHz) is the one that the layout is built and signed off at as well.
 set clk_period 8.333
+if {[info exists ::env(CLK_PERIOD_NS)]} { set clk_period $::env(CLK_PERIOD_NS) }
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # AHB clock

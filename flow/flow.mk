@@ -9,6 +9,8 @@ export RTL_LIST
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOW_SDC = constraints/func.sdc constraints/shift.sdc
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+# The feed points stand in the part that both speed grades share
+POWER_CONFIG = signoff/$(DESIGN).common.toml
 PLACED_DEF = $(FLOW_BUILD)/detail_place.def
 # Parasitics for the ECO stage: its own extraction, unless set to a folder of sign-off's
 ECO_SPEF_DIR ?=
@@ -16,7 +18,7 @@ export ECO_SPEF_DIR
 
 .PHONY: synth floorplan scan_swap pdn global_place scan_stitch detail_place place \
 	cts repair global_route fill detail_route route \
-	ci-flow ci-checks ci-flow-bad-sdc image image-routed gds views timing-shift timing-corners eco power-sources ir-drop \
+	ci-flow ci-checks ci-flow-bad-sdc image image-routed gds views timing-shift timing-corners slack-classes eco power-sources ir-drop \
 	early equiv equiv-rtl equiv-bad check-floorplan check-floorplan-bad check-routed
 
 # A stage runs again only when the contents of its inputs differ from those of its last
@@ -34,11 +36,15 @@ define stage
 	fi
 endef
 
+# Core clock period that synthesis and layout work to: the 133 MHz grade, which meets 120 MHz too.
+# The functional SDC reads it from CLK_PERIOD_NS, and each stage's key counts it in.
+FLOW_PERIOD ?= 7.5
+
 # $(call layout_stage,name,previous stage output)
-layout_stage = $(call stage,$(1),flow/$(1).tcl $(FLOW_COMMON) $(FLOW_SDC) $(wildcard $(FLOW_HOOKS)/$(1).tcl) $(2),$(FLOW_BUILD)/$(1).odb,$(call PNR_RUN,flow/$(1).tcl,$(FLOW_BUILD)/logs/$(1).log),$(PNR_VERSION))
+layout_stage = $(call stage,$(1),flow/$(1).tcl $(FLOW_COMMON) $(FLOW_SDC) $(wildcard $(FLOW_HOOKS)/$(1).tcl) $(2),$(FLOW_BUILD)/$(1).odb,CLK_PERIOD_NS=$(FLOW_PERIOD) $(call PNR_RUN,flow/$(1).tcl,$(FLOW_BUILD)/logs/$(1).log),$(PNR_VERSION) clk $(FLOW_PERIOD))
 
 synth:
-	$(call stage,synth,$(SYNTH_SCRIPT) flow/settings.tcl $(FLOW_SDC) $(RTL_LIST) $$(grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)),$(FLOW_BUILD)/synth/$(DESIGN).v,$(call SYNTH_RUN,$(FLOW_BUILD)/logs/synth.log),$(SYNTH_VERSION))
+	$(call stage,synth,$(SYNTH_SCRIPT) flow/settings.tcl $(FLOW_SDC) $(RTL_LIST) $$(grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)),$(FLOW_BUILD)/synth/$(DESIGN).v,CLK_PERIOD_NS=$(FLOW_PERIOD) $(call SYNTH_RUN,$(FLOW_BUILD)/logs/synth.log),$(SYNTH_VERSION) clk $(FLOW_PERIOD))
 
 floorplan: synth
 	$(call layout_stage,floorplan,$(FLOW_BUILD)/synth/$(DESIGN).v)
@@ -160,13 +166,23 @@ timing-corners: route
 	@$(foreach corner,$(TIMING_CORNERS),TIMING_CORNER=$(corner) $(call PNR_RUN,flow/corner_timing.tcl,$(FLOW_BUILD)/logs/corner_timing_$(corner).log) || { tail -n 20 $(FLOW_BUILD)/logs/corner_timing_$(corner).log; exit 1; };)
 	@for corner in $(TIMING_CORNERS); do echo "corner $$corner"; cat $(FLOW_BUILD)/reports/corner_$$corner.summary.txt; done
 
+# Setup slack of the routed block by endpoint at the slow corner, with the failing paths by class.
+# SLACK_SPEF may name sign-off's slow parasitics in place of the flow's own.
+SLACK_PERIOD ?= $(FLOW_PERIOD)
+SLACK_SPEF ?= $(FLOW_BUILD)/eco.spef
+SLACK_TABLE = $(FLOW_BUILD)/reports/slack_classes_$(SLACK_PERIOD).tsv
+
+slack-classes: route
+	CLK_PERIOD_NS=$(SLACK_PERIOD) SLACK_SPEF=$(SLACK_SPEF) SLACK_OUT=$(SLACK_TABLE) $(call PNR_RUN,flow/slack_classes.tcl,$(FLOW_BUILD)/logs/slack_classes.log) || { tail -n 20 $(FLOW_BUILD)/logs/slack_classes.log; exit 1; }
+	python3 flow/slack_classes.py $(SLACK_TABLE) | tee $(FLOW_BUILD)/reports/slack_classes_$(SLACK_PERIOD).txt
+
 # Feed points of the chip's straps for the drop analysis. They replace the end of the sign-off
 # configuration, from the line that names this target, which must stay last.
 power-sources: route
 	$(call PNR_RUN,flow/power_sources.tcl,$(FLOW_BUILD)/logs/power_sources.log) || { tail -n 20 $(FLOW_BUILD)/logs/power_sources.log; exit 1; }
-	@grep -q '^# Sources written by flow/power_sources.tcl' $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) has no sources line"; exit 1; }
-	{ sed '/^# Sources written by flow\/power_sources.tcl/,$$d' $(SIGNOFF_CONFIG); cat $(FLOW_BUILD)/power_sources.toml; } > $(FLOW_BUILD)/signoff.toml
-	signoff validate $(FLOW_BUILD)/signoff.toml && cp $(FLOW_BUILD)/signoff.toml $(SIGNOFF_CONFIG)
+	@grep -q '^# Sources written by flow/power_sources.tcl' $(POWER_CONFIG) || { echo "$(POWER_CONFIG) has no sources line"; exit 1; }
+	{ sed '/^# Sources written by flow\/power_sources.tcl/,$$d' $(POWER_CONFIG); cat $(FLOW_BUILD)/power_sources.toml; } > $(FLOW_BUILD)/signoff.toml
+	cp $(FLOW_BUILD)/signoff.toml $(POWER_CONFIG) && signoff validate $(SIGNOFF_CONFIG)
 
 # Drop estimate at a flat toggle rate, from the same feed points
 ir-drop: power-sources
