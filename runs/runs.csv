@@ -10,3 +10,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 011-release-clean-clone,signoff,0.647,0.00,0.060,0,0,2419759
 012-power-em,em,,,,,,
 013-release-1.0.1,signoff,0.647,0.00,0.060,0,0,2419759
+014-grade-133-released,signoff,-0.186,-23.16,0.060,0,0,2419759
