@@ -151,6 +151,165 @@ set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 
+# SRAM clocks ahead of their capture registers
+# A read takes about 6.9 ns at the slow corner with the late derate, so at 7.5 ns a macro's clock
+# must arrive before that of the registers that take its data. Each macro's clock pins get a
+# buffer of their own, which is tried on each tree net above the macro's leaf at each size and
+# kept where the pins come closest to macro_clock_lead ahead of the mean capture register. It is
+# placed beside the tree buffer that it taps, so that the tree net gains no long wire and the
+# buffer drives the way to the macro itself. A second pass settles the taps that later ones moved.
+estimate_parasitics -placement
+
+proc late_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} { error "no clock arrival at [get_full_name $pin]" }
+    return $arrival
+}
+
+proc single_input {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial]} { lappend inputs $iterm }
+    }
+    return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+    }
+    return "NULL"
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial]} { incr count }
+    }
+    return $count
+}
+
+# Tree nets above a net with the same polarity, nearest first, below the drawn trunk
+proc tree_ancestors {net} {
+    set found {}
+    set inverters 0
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+        set input [single_input $driver]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        if {[$net getName] in $::trunk_nets} break
+        if {[string match sg13g2_inv_* $master]} { incr inverters }
+        if {$inverters % 2 == 0} { lappend found $net }
+    }
+    return $found
+}
+
+# Buffers left driving nothing go, up the tree
+proc drop_idle_branch {net} {
+    while {[load_count $net] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_* [[$driver getMaster] getName]]} return
+        set input [single_input $driver]
+        set above [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        puts "macro clocks: [$driver getName] drives nothing now and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        if {$above eq "NULL"} return
+        set net $above
+    }
+}
+
+proc place_beside {buffer net} {
+    set driver [net_driver $net]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x [expr {$y + [[$driver getMaster] getHeight]}]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getName] }
+}
+
+# Targets and buffers
+set macro_plan {}
+foreach name $macros {
+    set clock_pins [get_pins -of_objects [get_cells $name] -filter "name == A_CLK || name == B_CLK"]
+    set data_pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {![llength $clock_pins] || ![llength $data_pins]} { error "$name has no clock or data pins" }
+
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -from $data_pins -path_delay max -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set capture [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+        if {[$capture findITerm CLK] eq "NULL"} continue
+        set total [expr {$total + [late_arrival [get_pins [$capture getName]/CLK]]}]
+        incr count
+    }
+    if {$count == 0} { error "$name: no capture register found for its read data" }
+    set capture_mean [expr {$total / $count}]
+    set before [late_arrival [lindex $clock_pins 0]]
+
+    set buffer [insert_buffer -load_pins $clock_pins -load_pins_on_diff_nets -buffer_cell [lindex $macro_clock_buffers 0] \
+        -buffer_name ${name}_clock -net_name ${name}_clock]
+    set buffer [$block findInst [get_full_name $buffer]]
+    set leaf [[single_input $buffer] getNet]
+    dict set macro_plan $name [list $clock_pins $capture_mean $before $buffer $leaf [concat [list $leaf] [tree_ancestors $leaf]]]
+}
+
+# Taps and sizes
+foreach pass {1 2} {
+    foreach name $macros {
+        lassign [dict get $macro_plan $name] clock_pins capture_mean before buffer leaf candidates
+        set target [expr {$capture_mean - $macro_clock_lead}]
+        set input [single_input $buffer]
+        set best {}
+        set level 0
+        foreach net $candidates {
+            set loads [expr {[load_count $net] - ([$input getNet] eq $net ? 1 : 0)}]
+            if {$loads >= $clock_max_fanout} { incr level; continue }
+            $input disconnect
+            $input connect $net
+            place_beside $buffer $net
+            foreach size $macro_clock_buffers {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+                set arrival [late_arrival [lindex $clock_pins 0]]
+                set miss [expr {abs($arrival - $target)}]
+                if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $net $size $arrival $level] }
+            }
+            incr level
+        }
+        lassign $best miss net size after levels
+        $input disconnect
+        $input connect $net
+        place_beside $buffer $net
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        dict set macro_plan $name [list $clock_pins $capture_mean $before $buffer $leaf $candidates $after $levels $size]
+    }
+}
+
+set schedule [open $report_dir/cts.macro_clocks.txt w]
+puts $schedule [format "%-50s %7s %7s %7s %7s %6s  %s" macro capture target before after levels buffer]
+foreach name $macros {
+    lassign [dict get $macro_plan $name] clock_pins capture_mean before buffer leaf candidates after levels size
+    puts $schedule [format "%-50s %7.3f %7.3f %7.3f %7.3f %6d  %s" $name $capture_mean \
+        [expr {$capture_mean - $macro_clock_lead}] $before $after $levels $size]
+    set_dont_touch [get_cells [$buffer getName]]
+}
+close $schedule
+set leaf_names [lsort -unique [lmap name $macros { [lindex [dict get $macro_plan $name] 4] getName }]]
+foreach leaf_name $leaf_names {
+    set net [$block findNet $leaf_name]
+    if {$net ne "NULL"} { drop_idle_branch $net }
+}
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
 # Trunk routing at double width and spacing
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }

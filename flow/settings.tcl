@@ -125,6 +125,12 @@ set cts_max_skew 0.15
 set cts_trunk_buffer sg13g2_buf_16
 set cts_trunk_step 720.0
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+# An SRAM read takes 6.9 ns of the 7.5 ns period at the slow corner, and the capture flop's setup
+# and the uncertainty another 0.6 ns, so each macro's clock runs ahead of its capture registers.
+# 0.3 ns leaves room under the 0.6 ns skew limit for the registers' own spread.
+set macro_clock_lead 0.3
+set macro_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_fanout 8
 
 # Timing repair
 # Hold into the SRAMs needs 0.1 ns of margin to survive extraction.
