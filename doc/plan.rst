@@ -6,7 +6,8 @@ The fusion blender warps the infrared (IR) frame onto the synthetic-vision (SV)
 frame of the head-up display, weighs the two images block by block by local
 contrast, and mixes them per pixel. It processes the frame in vertical strips,
 one pixel a cycle on a 120 MHz core clock, and is configured over AHB-Lite on a
-66 MHz fabric clock. The function is that of the sky130 part. On IHP SG13G2 the
+66 MHz fabric clock. The same layout also runs at 133 MHz, a speed grade for
+displays with about 11% more pixels a second (see *Speed grades*). The function is that of the sky130 part. On IHP SG13G2 the
 same RTL is used, with memories, clock gates and synchronizers behind per-kit
 wrappers.
 
@@ -555,8 +556,9 @@ checked to stay off the macros. Each clock gate is first moved to the mean
 position of the registers it clocks, so that its tree starts among them
 rather than beside its enable logic (runs 009 and 010). The trees behind the
 gates are then built first, so that the tree above them counts their latency
-in. ``hclk`` has its
-own tree in the south-west.
+in. Each SRAM's clock pins then get a buffer of their own, which taps the tree
+higher up so that the macro is clocked ahead of the registers that take its
+read data (see *Speed grades*). ``hclk`` has its own tree in the south-west.
 
 Timing budgets
 ==============
@@ -566,8 +568,8 @@ uncertainty a ``clk`` stage has 8.083 ns less the flip-flop's setup. Hold is
 checked with 0.05 ns of uncertainty. The coordinate step loop (one 32-bit add
 and the restart multiplexer) must fit in one stage. A bank read takes 6.55 ns
 from the clock, 6.9 ns with variation, which leaves about 1.2 ns for wire,
-setup and skew, so the bank data pins feed a register placed at the pins with
-no logic in between. The SRAM inputs need about 1.1 ns of hold at slow and
+setup and skew (0.35 ns at 133 MHz), so the bank data pins feed a register
+placed at the pins with no logic in between. The SRAM inputs need about 1.1 ns of hold at slow and
 0.42 ns at fast, against about 0.35 ns of clock-to-output, so delay cells are
 placed at those pins and repaired at the slow and fast corners together
 (finding DR-3). Port budgets count from the mean clock arrival at the
@@ -576,6 +578,47 @@ output, and 6.0 ns on AHB against ``hclk``, leaving 3.9 to 8.9 ns inside the
 block.
 
 The block is flat, so timing across a hierarchy does not apply.
+
+Speed grades
+============
+
+The block is built and signed off at two core clock rates from one layout.
+The 120 MHz grade is the specified one. The 133 MHz grade (``clk`` at 7.5 ns)
+serves a display with about 11% more pixels a second. Every other target is
+the same at both rates: ``hclk``, scan shift at 25 MHz, the port budgets, the
+clock tree's insertion delay and skew, the outline and pins, the layers, the
+IR drop, DRC and LVS, the throughput of the workload in cycles, the ten SRAMs,
+the cell ceiling, the frame comparison and both proofs. The fetch port keeps
+its 4.2 ns outside the block, so its paths have 3.3 ns inside at 133 MHz.
+
+=======================================  ==============  ==============
+figure                                   120 MHz         133 MHz
+=======================================  ==============  ==============
+``clk`` period                           8.333 ns        7.5 ns
+stage after uncertainty                  8.083 ns        7.25 ns
+SRAM read, clock to data, 5% derate      6.7 to 7.2 ns   6.7 to 7.2 ns
+fetch paths inside the block             4.133 ns        3.3 ns
+=======================================  ==============  ==============
+
+The SRAM read sets the floor. The kit's slow Liberty gives 6.42 to 6.86 ns from
+the clock to the read data over its table. With the late derate, the scan
+flop's setup of about 0.33 ns and the 0.25 ns uncertainty, a read into a
+register beside the macro needs about 7.3 ns with no clock skew. Logic after
+the read cannot help, because the capture register already sits at the
+macro's pins. So each macro is clocked ahead of its capture registers. After
+the tree is built, the macro's clock pins get a buffer of their own, tried on
+each tree net above the macro's leaf and at four sizes, and kept where the
+pins arrive closest to 0.3 ns before the mean arrival of the macro's capture
+registers. The buffer sits beside the tree buffer that it taps. The SRAM
+inputs give up that time, and they keep over 1.4 ns of setup slack at 7.5 ns.
+Hold into the SRAMs becomes easier, since their clock comes earlier. The skew
+limit of 0.6 ns counts the SRAM clock pins, so the lead also moves the early
+end of the insertion range, and 0.3 ns leaves room for the registers' own
+spread.
+
+Currents scale with the clock rate, so the electromigration margins of the
+grid and the clock nets are judged at 133 MHz as well (*Integration notes*,
+Power and reliability).
 
 Layout flow
 ===========
