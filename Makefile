@@ -70,8 +70,9 @@ xcheck-bad:
 .PHONY: handoff signoff signoff-run own-checks eco-loop
 # Each view names the commit it was built from and the run, given as HANDOFF_RUN
 HANDOFF_RUN ?= no run number
+# The 133 MHz grade has functional constraints and timing models of its own, and shares the rest
 HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+	$(DESIGN)_func_133.sdc $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_133_$(corner).lib)
 
 handoff: gds views
 	python3 flow/handoff.py --views $(FLOW_BUILD)/views --gds $(GDS) --out $(HANDOFF) \

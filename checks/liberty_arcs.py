@@ -166,6 +166,7 @@ def main():
     parser.add_argument("--lib", required=True)
     parser.add_argument("--own", required=True, help="table written by checks/liberty_arcs.tcl")
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--library", required=True, help="library name that the model must carry")
     parser.add_argument("--report", help="file to append the differences to")
     arguments = parser.parse_args()
 
@@ -174,6 +175,7 @@ def main():
         libraries = library.find("library")
         if len(libraries) != 1:
             raise Unparsed(f"{arguments.lib}: {len(libraries)} library groups")
+        names = libraries[0].names
         cells = [cell for cell in libraries[0].find("cell")]
         if len(cells) != 1:
             raise Unparsed(f"{arguments.lib}: {len(cells)} cells")
@@ -190,6 +192,14 @@ def main():
           f"tolerance {ABSOLUTE * 1000:g} ps + {RELATIVE * 100:g}%")
     rows = []
     failures = 0
+
+    # Each grade's model has a name of its own, so that the chip can load both
+    if names != [arguments.library]:
+        print(f"FAIL {arguments.corner} library name: {' '.join(names) or 'none'}, expected {arguments.library}")
+        failures += 1
+    else:
+        print(f"PASS {arguments.corner} library name: {arguments.library}")
+
     for fields in own:
         if len(fields) not in (5, 6) or fields[1] not in ARCS:
             print(f"FAIL {arguments.corner}: unparsed line: {' '.join(fields)}")

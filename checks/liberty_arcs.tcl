@@ -1,7 +1,8 @@
 # Own port timing of the routed block at one corner, as its timing model defines the arcs
 source flow/settings.tcl
 
-foreach name {LIBERTY_CORNER LIBERTY_DEF LIBERTY_SPEF LIBERTY_SDC LIBERTY_INPUTS LIBERTY_OUTPUTS LIBERTY_TABLE} {
+# CLK_PERIOD_NS is the core period of the model under check, which the functional constraints read
+foreach name {LIBERTY_CORNER LIBERTY_DEF LIBERTY_SPEF LIBERTY_SDC LIBERTY_INPUTS LIBERTY_OUTPUTS LIBERTY_TABLE CLK_PERIOD_NS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { puts "FAIL $name is not set"; exit 1 }
 }
 set corner $::env(LIBERTY_CORNER)
@@ -39,18 +40,23 @@ read_cleanly [list read_spef $::env(LIBERTY_SPEF)]
 set source [open $::env(LIBERTY_SDC)]
 set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
 close $source
-set model_sdc [file join [file dirname $::env(LIBERTY_TABLE)] func_$corner.sdc]
+set model_sdc [file rootname $::env(LIBERTY_TABLE)].sdc
 set copy [open $model_sdc w]
 puts $copy [join $lines \n]
 close $copy
 set ::clock_tree_built 1
 read_cleanly [list read_sdc $model_sdc]
+set period [get_property [get_clocks clk] period]
+if {abs($period - $::env(CLK_PERIOD_NS)) > 1e-4} {
+    puts "FAIL $corner: clk period [format %g $period] ns in $::env(LIBERTY_SDC), expected $::env(CLK_PERIOD_NS) ns"
+    exit 1
+}
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 suppress_message STA 1010
 
 set table [open $::env(LIBERTY_TABLE) w]
-puts $table "# port arc transition clock nanoseconds, at $corner from $::env(LIBERTY_DEF)"
+puts $table "# port arc transition clock nanoseconds, at $corner with clk at $::env(CLK_PERIOD_NS) ns, from $::env(LIBERTY_DEF)"
 proc ns {seconds} { sta::time_sta_ui $seconds }
 set missing 0
 

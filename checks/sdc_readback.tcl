@@ -11,7 +11,7 @@ proc verdict {name problems} {
     }
 }
 
-foreach name {SDC_FILE SDC_NETLIST SDC_LIBS SDC_MODE DESIGN} {
+foreach name {SDC_FILE SDC_NETLIST SDC_LIBS SDC_MODE SDC_CLK_PERIOD DESIGN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { puts "FAIL $name is not set"; exit 1 }
 }
 set mode $::env(SDC_MODE)
@@ -52,6 +52,21 @@ foreach line [split $report \n] {
 }
 if {$failed} { lappend problems "read_sdc stopped: $message" }
 verdict "$mode: read without warnings" $problems
+
+# Core clock at the view's own period
+# A grade's constraints written at the other grade's period read back without a warning.
+set expected $::env(SDC_CLK_PERIOD)
+set problems {}
+set clock [get_clocks -quiet clk]
+if {![llength $clock]} {
+    lappend problems "no clock clk"
+} elseif {![string is double -strict $expected]} {
+    lappend problems "expected period $expected is not a number"
+} else {
+    set period [get_property $clock period]
+    if {abs($period - $expected) > 1e-4} { lappend problems "clk period [format %g $period] ns, expected $expected ns" }
+}
+verdict "$mode: clk period $expected ns" $problems
 
 # Endpoints
 lassign [captured {check_setup -verbose -unconstrained_endpoints}] failed message report

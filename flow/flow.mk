@@ -147,11 +147,27 @@ VIEW_MODES = func shift
 HANDOFF = build/handoff
 VIEW_CORNERS = slow typ fast
 
+# Speed grades: the specified 120 MHz, whose views keep the plain names, and 133 MHz, whose
+# functional constraints and timing models carry the grade (fusion_blender_func_133.sdc,
+# fusion_blender_133_slow.lib). Both periods count in the stage's key.
+SPEC_PERIOD = 8.333
+GRADE_133_PERIOD = 7.5
+
+# $(call view_run,mode,corner,grade,period,log suffix)
+# Every variable that views.tcl reads is set, so the caller's environment changes no view. The
+# stage shows the end of the first session's log on a failure, and each later session its own.
+view_run = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_GRADE=$(3) CLK_PERIOD_NS=$(4) \
+	$(call PNR_RUN,flow/views.tcl,$(FLOW_BUILD)/logs/views$(5).log) $(if $(5),|| { tail -n 30 $(FLOW_BUILD)/logs/views$(5).log; false; })
+
 views: route
-	$(call stage,views,flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/fill.odb,$(FLOW_BUILD)/views/$(DESIGN)_fast.lib,\
-		$(call PNR_RUN,flow/views.tcl,$(FLOW_BUILD)/logs/views.log) && \
-		$(foreach mode,$(VIEW_MODES),VIEW_MODE=$(mode) $(call PNR_RUN,flow/views.tcl,$(FLOW_BUILD)/logs/views_$(mode).log) &&) \
-		$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call PNR_RUN,flow/views.tcl,$(FLOW_BUILD)/logs/views_$(corner).log) &&) true,$(PNR_VERSION))
+	$(call stage,views,flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/fill.odb,$(FLOW_BUILD)/views/$(DESIGN)_133_fast.lib,\
+		rm -rf $(FLOW_BUILD)/views && \
+		{ $(call view_run,,,,$(SPEC_PERIOD),); } && \
+		{ $(call view_run,func,,,$(SPEC_PERIOD),_func); } && \
+		{ $(call view_run,func,,133,$(GRADE_133_PERIOD),_func_133); } && \
+		{ $(call view_run,shift,,,$(SPEC_PERIOD),_shift); } && \
+		$(foreach corner,$(VIEW_CORNERS),{ $(call view_run,,$(corner),,$(SPEC_PERIOD),_$(corner)); } && \
+			{ $(call view_run,,$(corner),133,$(GRADE_133_PERIOD),_133_$(corner)); } &&) true,$(PNR_VERSION) clk $(SPEC_PERIOD) $(GRADE_133_PERIOD))
 	@ls $(FLOW_BUILD)/views
 
 # Timing of the routed block in scan shift, which the flow's own reports leave out

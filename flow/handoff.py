@@ -22,6 +22,12 @@ missing = [name for name in args.expect if not os.path.isfile(os.path.join(args.
 if missing or not os.path.isfile(args.gds):
     sys.exit(f"FAIL missing views: {missing + ([] if os.path.isfile(args.gds) else [args.gds])}")
 
+# A view that the list leaves out would be left out of the manifest too
+unlisted = sorted(name for name in os.listdir(args.views)
+                  if os.path.splitext(name)[1] in COMMENTS and name not in args.expect)
+if unlisted:
+    sys.exit(f"FAIL views not in the hand-off list: {unlisted}")
+
 origin = f"fusion_blender hand-off view, commit {args.commit}, {args.run}"
 shutil.rmtree(args.out, ignore_errors=True)
 os.makedirs(args.out)

@@ -2,14 +2,24 @@
 # With VIEW_CORNER set, this writes that corner's timing model, in a session that loads only
 # that corner: with several loaded, a fast view took the slow clock-to-output. With VIEW_MODE
 # set, it writes that mode's constraints. Without either, the LEF, netlist and parasitics.
+# VIEW_GRADE names a speed grade, whose constraints and models carry it in their file and library
+# names, and CLK_PERIOD_NS must give the core period that the view is written at.
 source [file join [file dirname [info script]] common.tcl]
 
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-open_stage fill
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
+set grade [expr {[info exists ::env(VIEW_GRADE)] ? $::env(VIEW_GRADE) : ""}]
+
+# Without it the functional constraints fall back to 8.333 ns, whatever the view is meant for
+if {![info exists ::env(CLK_PERIOD_NS)] || $::env(CLK_PERIOD_NS) eq ""} {
+    puts "views: CLK_PERIOD_NS is not set"
+    exit 1
+}
+
+open_stage fill
 
 if {$corner ne ""} {
     load_libraries $corner
@@ -19,7 +29,8 @@ if {$corner ne ""} {
     set source [open $func_sdc]
     set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
     close $source
-    set model_sdc $view_dir/model_$corner.sdc
+    set library [join [concat $design $grade $corner] _]
+    set model_sdc $view_dir/model_$library.sdc
     set copy [open $model_sdc w]
     puts $copy [join $lines \n]
     close $copy
@@ -29,7 +40,7 @@ if {$corner ne ""} {
     unset_case_analysis [get_ports scan_en]
     set_propagated_clock [all_clocks]
     read_spef $view_dir/$design.spef
-    write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+    write_timing_model -library_name $library $view_dir/$library.lib
     file delete $model_sdc
     exit
 }
@@ -43,7 +54,7 @@ if {$mode ne ""} {
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
+    write_sdc -no_timestamp $view_dir/[join [concat $design $mode $grade] _].sdc
     exit
 }
 
