@@ -15,13 +15,15 @@ include checks/activity.mk
 include checks/em.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
+# One layout signs off at the specified 120 MHz and at the 133 MHz grade
+SIGNOFF_GRADES = $(DESIGN) $(DESIGN)_133
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test ci model-test cases cases-check grade-design-check grade-design-check-bad bench xcheck xcheck-bad
+.PHONY: help test ci model-test cases cases-check grade-design-check grade-design-check-bad bench bench-133 xcheck xcheck-bad
 
 help:
 	@echo "make test        the CI run: model, cases, bench, coverage and mutants, flow through placement with its checks"
-	@echo "make signoff     every level from RTL to GDS, the sign-off command and the own checks"
+	@echo "make signoff     every level from RTL to GDS, the sign-off command at 120 and 133 MHz and the own checks"
 	@echo "make handoff     the final layout's GDS and views in build/handoff, with their manifest"
 	@echo "make eco-loop    the ECO stage on sign-off's parasitics, then make signoff again"
 	@echo "make em          power by corner, feed-point currents and electromigration of the final layout"
@@ -29,7 +31,7 @@ help:
 
 test: ci
 
-ci: model-test cases-check grade-design-check grade-design-check-bad bench ci-flow ci-flow-bad-sdc equiv early check-floorplan check-floorplan-bad xcheck xcheck-bad
+ci: model-test cases-check grade-design-check grade-design-check-bad bench bench-133 ci-flow ci-flow-bad-sdc equiv early check-floorplan check-floorplan-bad xcheck xcheck-bad
 	@echo "ci: all steps passed"
 
 # Reference model and generated cases
@@ -59,6 +61,10 @@ grade-design-check-bad:
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-bench
 
+# The bench again with the core clock at the 133 MHz grade's period
+bench-133:
+	signoff run signoff/$(DESIGN)_133.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-bench-133
+
 # Four-state run: no control output unknown after reset
 xcheck:
 	tools/four_state_check.sh
@@ -85,7 +91,7 @@ signoff: handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \
-	echo "signoff: verdict in build/signoff/$(DESIGN)/report.json"; exit $$status
+	echo "signoff: verdicts in $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)/report.json)"; exit $$status
 
 # Where sign-off's parasitics show a miss that the flow's extraction did not, the ECO stage
 # runs again on a copy of them, and the block is signed off again
@@ -97,9 +103,12 @@ eco-loop:
 	cp build/signoff/$(DESIGN)/parasitics/*.spef $(ECO_LOOP_SPEF)/
 	$(MAKE) signoff ECO_SPEF_DIR=$(ECO_LOOP_SPEF)
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Every grade is signed off,
+# and the target fails if any of them did not pass.
 signoff-run:
-	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@status=0; for grade in $(SIGNOFF_GRADES); do \
+		signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; exit $$status
 
 FINAL_NETLIST = $(HANDOFF)/$(DESIGN).v
 
