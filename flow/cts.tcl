@@ -236,6 +236,7 @@ foreach inst [$block getInsts] {
 
 # Targets and buffers
 set macro_plan {}
+set macro_leaves {}
 foreach name $macros {
     set clock_pins [get_pins -of_objects [get_cells $name] -filter "name == A_CLK || name == B_CLK"]
     set data_pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
@@ -252,12 +253,14 @@ foreach name $macros {
     if {$count == 0} { error "$name: no capture register found for its read data" }
     set capture_mean [expr {$total / $count}]
     set before [late_arrival [lindex $clock_pins 0]]
+    set leaf_names [lsort -unique [lmap pin $clock_pins { [[sta::sta_to_db_pin $pin] getNet] getName }]]
 
     set buffer [insert_buffer -load_pins $clock_pins -load_pins_on_diff_nets -buffer_cell [lindex $macro_clock_buffers 0] \
         -buffer_name ${name}_clock -net_name ${name}_clock]
     set buffer [$block findInst [get_full_name $buffer]]
     set leaf [[single_input $buffer] getNet]
     dict set macro_plan $name [list $clock_pins $capture_mean $before $buffer $leaf [concat [list $leaf] [tree_ancestors $leaf]]]
+    dict set macro_leaves $name $leaf_names
 }
 
 # Taps and sizes
@@ -301,10 +304,16 @@ foreach name $macros {
     set_dont_touch [get_cells [$buffer getName]]
 }
 close $schedule
-set leaf_names [lsort -unique [lmap name $macros { [lindex [dict get $macro_plan $name] 4] getName }]]
+# The macro's clock pins may have hung on two leaf nets, of which the buffer's input takes one
+set leaf_names [lsort -unique [concat {*}[dict values $macro_leaves]]]
 foreach leaf_name $leaf_names {
     set net [$block findNet $leaf_name]
     if {$net ne "NULL"} { drop_idle_branch $net }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [net_driver $net] ne "NULL" && [load_count $net] == 0} {
+        error "clock net [$net getName] drives nothing"
+    }
 }
 estimate_parasitics -placement
 detailed_placement
