@@ -5,10 +5,10 @@ proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 
-set saif [setting ACTIVITY_SAIF build/em/activity/workload.saif]
+set saif [setting ACTIVITY_SAIF build/em/activity/120mhz/workload.saif]
 set scope [setting ACTIVITY_SCOPE activity_tb/u_tb/dut]
 set spef [setting ACTIVITY_SPEF build/handoff/fusion_blender.spef]
-set power_report [setting ACTIVITY_POWER_REPORT build/em/activity/workload.power.txt]
+set power_report [setting ACTIVITY_POWER_REPORT build/em/activity/120mhz/workload.power.txt]
 
 # The workload file annotated every register output and every net. One percent is left for nets
 # that another netlist or simulator build may drop as constant. A wrong scope, or one lost class

@@ -392,7 +392,7 @@ def judge_clocks(path, limits, factor, volts):
         via = min(vias) if vias else None
         nets.append({
             "net": row["net"], "clock": row["clock"], "kind": row["kind"], "driver": row["driver"], "cell": row["driver_cell"],
-            "loads": int(row["loads"]), "capacitance_pf": capacitance * 1e12, "slew_ps": slew * 1e12,
+            "period_ns": period * 1e9, "loads": int(row["loads"]), "capacitance_pf": capacitance * 1e12, "slew_ps": slew * 1e12,
             "average_ma": average_ma, "rms_ma": rms_ma,
             "wire": f"{wire_layer} {wire_width:.2f} um", "wire_limit_ma": wire_limit,
             "wire_ratio": average_ma / (wire_limit * factor),
@@ -415,61 +415,120 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def check_period(folder, names, period):
+    """Each session writes the core clock period that it read from the constraints"""
+    for name in names:
+        path = os.path.join(folder, f"period_{name}.txt")
+        found = number(open(need(path)).read().strip(), path)
+        if abs(found - period) > 1e-6 * period:
+            raise CheckError(f"{path}: the session ran with clk at {found:g} ns, not {period:g} ns")
+
+
+def rate_label(period):
+    return f"{1e3 / period:.0f} MHz"
+
+
+def judge_rate(folder, period, limits, factor):
+    """Every result of one clock rate"""
+    power_folder = os.path.join(folder, "power")
+    power = read_power(power_folder)
+    check_period(power_folder, [f"{corner}_{activity}" for corner in CORNERS for activity in ACTIVITIES], period)
+    corner = highest_current_corner(power, "bound")
+    if highest_current_corner(power, "workload") != corner:
+        raise CheckError("the workload and the bound draw the most current at different corners")
+    volts = power[corner, "bound"]["volts"]
+
+    grid = {}
+    for activity in ACTIVITIES:
+        grid_folder = os.path.join(folder, f"grid_{activity}")
+        grid_volts = number(open(need(os.path.join(grid_folder, f"supply_{corner}.txt"))).read().strip(), grid_folder)
+        if grid_volts != volts:
+            raise CheckError(f"{grid_folder} was not run at the {corner} corner")
+        check_period(grid_folder, [f"{corner}_{activity}"], period)
+        for net in ("VDD", "VSS"):
+            grid[activity, net] = judge_grid(grid_folder, net, limits, factor, volts, power[corner, activity]["Total"])
+    die_row = read_csv(os.path.join(folder, "grid_bound", "die.csv"), ["x_low", "y_low", "x_high", "y_high"])[0]
+    die = tuple(number(die_row[key], "die.csv") for key in ("x_low", "y_low", "x_high", "y_high"))
+
+    clock_folder = os.path.join(folder, "clock")
+    check_period(clock_folder, ["fast_bound"], period)
+    clock_volts = max(row["volts"] for row in power.values())
+    clocks = judge_clocks(os.path.join(clock_folder, "clock_nets.csv"), limits, factor, clock_volts)
+    for net in clocks:
+        if net["clock"] == "clk" and abs(net["period_ns"] - period) > 1e-6 * period:
+            raise CheckError(f"clock net {net['net']} was judged at {net['period_ns']:g} ns")
+    if not any(net["kind"] == "trunk" for net in clocks):
+        raise CheckError("no trunk among the clock nets")
+    clocks.sort(key=lambda net: -max(net["wire_ratio"], net["via_ratio"]))
+    return {"power": power, "corner": corner, "volts": volts, "grid": grid, "die": die,
+            "clocks": clocks, "clock_volts": clock_volts}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--limits", required=True)
-    parser.add_argument("--power", required=True, help="folder of the power results by corner")
+    parser.add_argument("--limits")
+    parser.add_argument("--rate", nargs=2, action="append", metavar=("FOLDER", "PERIOD_NS"), default=[],
+                        help="results of one core clock rate: power, grid_bound, grid_workload and clock")
     parser.add_argument("--pick-corner", action="store_true", help="print the corner of highest current and stop")
-    parser.add_argument("--grid", help="grid results at that corner, with the bound activity")
-    parser.add_argument("--grid-workload", help="grid results at that corner, with the workload's activity")
-    parser.add_argument("--clock", help="clock nets at the highest supply")
+    parser.add_argument("--power", help="folder of the power results by corner, for --pick-corner")
     parser.add_argument("--bound-rate", type=float)
     parser.add_argument("--limit-scale", type=float, default=1.0, help="scales every limit, for the check's own test")
     parser.add_argument("--report")
     parser.add_argument("--tables")
     arguments = parser.parse_args()
 
+    if arguments.pick_corner:
+        try:
+            if arguments.power is None:
+                raise CheckError("--power is needed")
+            print(highest_current_corner(read_power(arguments.power), "bound"))
+        except CheckError as error:
+            print(f"FAIL {error}")
+            return 1
+        return 0
+
     try:
-        power = read_power(arguments.power)
-        corner = highest_current_corner(power, "bound")
-        if arguments.pick_corner:
-            print(corner)
-            return 0
-        for option in ("grid", "grid_workload", "clock", "bound_rate", "report", "tables"):
+        for option in ("limits", "bound_rate", "report", "tables"):
             if getattr(arguments, option) is None:
                 raise CheckError(f"--{option.replace('_', '-')} is needed")
-        if highest_current_corner(power, "workload") != corner:
-            raise CheckError("the workload and the bound draw the most current at different corners")
-        for folder in (arguments.grid, arguments.grid_workload):
-            grid_volts = number(open(need(os.path.join(folder, f"supply_{corner}.txt"))).read().strip(), folder)
-            if grid_volts != power[corner, "bound"]["volts"]:
-                raise CheckError(f"{folder} was not run at the {corner} corner")
+        if not arguments.rate:
+            raise CheckError("no --rate given")
         with open(need(arguments.limits), "rb") as handle:
             limits = tomllib.load(handle)
-        if arguments.limit_scale != 1.0:
-            for rules in limits["wires"].values():
-                for key in ("narrow_ma", "ma_per_um"):
-                    if key in rules:
-                        rules[key] *= arguments.limit_scale
-            for key in limits["vias"]:
-                limits["vias"][key] *= arguments.limit_scale
-        span = limits["black"]["activation_ev"]
-        factors = [derating(limits, energy) for energy in span]
-        factor = min(factors)
-        judged_ev = span[factors.index(factor)]
-        volts = power[corner, "bound"]["volts"]
-
-        grid = {}
-        for activity, folder in (("bound", arguments.grid), ("workload", arguments.grid_workload)):
-            for net in ("VDD", "VSS"):
-                grid[activity, net] = judge_grid(folder, net, limits, factor, volts, power[corner, activity]["Total"])
-        die_row = read_csv(os.path.join(arguments.grid, "die.csv"), ["x_low", "y_low", "x_high", "y_high"])[0]
-        die = tuple(number(die_row[key], "die.csv") for key in ("x_low", "y_low", "x_high", "y_high"))
-
-        clock_volts = max(row["volts"] for row in power.values())
-        clocks = judge_clocks(need(arguments.clock), limits, factor, clock_volts)
+        rates = []
+        for folder, period_text in arguments.rate:
+            period = number(period_text, "--rate")
+            if period <= 0:
+                raise CheckError(f"--rate {folder}: the period must be positive")
+            rates.append((f"{rate_label(period)} ({period_text} ns)", rate_label(period), folder, period))
+        if len({short for _, short, _, _ in rates}) != len(rates):
+            raise CheckError("two --rate options name the same rate")
     except CheckError as error:
         print(f"FAIL {error}")
+        return 1
+
+    if arguments.limit_scale != 1.0:
+        for rules in limits["wires"].values():
+            for key in ("narrow_ma", "ma_per_um"):
+                if key in rules:
+                    rules[key] *= arguments.limit_scale
+        for key in limits["vias"]:
+            limits["vias"][key] *= arguments.limit_scale
+    span = limits["black"]["activation_ev"]
+    factors = [derating(limits, energy) for energy in span]
+    factor = min(factors)
+    judged_ev = span[factors.index(factor)]
+
+    # Every rate is read before any is judged, and a rate without full results fails the check
+    results = {}
+    errors = []
+    for label, short, folder, period in rates:
+        try:
+            results[short] = judge_rate(folder, period, limits, factor)
+        except CheckError as error:
+            errors.append(f"FAIL {label}: {error}")
+    if errors:
+        print("\n".join(errors))
         return 1
 
     failures = []
@@ -483,142 +542,146 @@ def main():
         say(f"LIMITS SCALED BY {arguments.limit_scale}")
     say("")
 
-    # Power
-    tables = []
-    rows = []
-    for activity in ACTIVITIES:
-        for name in CORNERS:
-            row = power[name, activity]
-            rows.append([activity, name, f"{row['volts']:.2f}"]
-                        + [f"{row[group] * 1e3:.1f}" for group, _ in GROUPS]
-                        + [f"{row['Total'] * 1e3:.1f}", f"{row['Total'] / row['volts'] * 1e3:.1f}"])
-    power_table = table(["activity", "corner", "V"] + [label + " (mW)" for _, label in GROUPS]
-                        + ["total (mW)", "current (mA)"], rows)
-    tables.append(("power", "Power by corner", power_table))
-    say("Power of the final layout")
-    say(power_table)
-    say(f"Most current at the {corner} corner; the bound gives data nets {arguments.bound_rate} transitions a core clock period.")
-    say("")
+    tables = {key: [] for key in ("least", "power", "feed", "region", "grid", "part", "clock")}
+    for label, short, folder, period in rates:
+        result = results[short]
+        power, corner, grid, clocks = result["power"], result["corner"], result["grid"], result["clocks"]
+        rate_failures = []
+        say(f"{label}, results in {folder}")
+        say("")
 
-    # Feed points
-    rows = []
-    for activity in ACTIVITIES:
+        # Power
+        rows = []
+        for activity in ACTIVITIES:
+            for name in CORNERS:
+                row = power[name, activity]
+                rows.append([short, activity, name, f"{row['volts']:.2f}"]
+                            + [f"{row[group] * 1e3:.1f}" for group, _ in GROUPS]
+                            + [f"{row['Total'] * 1e3:.1f}", f"{row['Total'] / row['volts'] * 1e3:.1f}"])
+        tables["power"] += rows
+        say(f"Power of the final layout at {label}")
+        say(table(POWER_HEADER, rows))
+        say(f"Most current at the {corner} corner; the bound gives data nets {arguments.bound_rate} transitions "
+            "a core clock period.")
+        say("")
+
+        # Feed points
+        rows = []
+        for activity in ACTIVITIES:
+            for net in ("VDD", "VSS"):
+                feeds = grid[activity, net][2]
+                currents = [current for _, _, current in feeds]
+                top = max(feeds, key=lambda feed: feed[2])
+                rows.append([short, activity, net, len(feeds), f"{sum(currents) * 1e3:.1f}", f"{top[2] * 1e3:.3f}",
+                             f"({top[0]:.0f}, {top[1]:.0f})", f"{sum(currents) / len(currents) * 1e3:.3f}"])
+        tables["feed"] += rows
+        region_rows = []
         for net in ("VDD", "VSS"):
-            feeds = grid[activity, net][2]
-            currents = [current for _, _, current in feeds]
-            top = max(feeds, key=lambda feed: feed[2])
-            rows.append([activity, net, len(feeds), f"{sum(currents) * 1e3:.1f}", f"{top[2] * 1e3:.3f}",
-                         f"({top[0]:.0f}, {top[1]:.0f})", f"{sum(currents) / len(currents) * 1e3:.3f}"])
-    feed_table = table(["activity", "net", "points", "total (mA)", "largest (mA)", "at (um)", "mean (mA)"], rows)
-    tables.append(("feed", "Feed points", feed_table))
-    rows = []
-    for net in ("VDD", "VSS"):
-        for name, (count, total, largest) in regions(grid["bound", net][2], die).items():
-            rows.append([net, name, count, f"{total * 1e3:.2f}", f"{largest * 1e3:.3f}"])
-    region_table = table(["net", "region", "points", "total (mA)", "largest (mA)"], rows)
-    tables.append(("feed", "Feed points by region", region_table))
-    say(f"Feed points at the {corner} corner")
-    say(feed_table)
-    say("By region, with the bound activity")
-    say(region_table)
-    say("")
+            for name, (count, total, largest) in regions(grid["bound", net][2], result["die"]).items():
+                region_rows.append([net, name, count, f"{total * 1e3:.2f}", f"{largest * 1e3:.3f}"])
+        tables["region"].append((short, region_rows))
+        say(f"Feed points at the {corner} corner at {label}")
+        say(table(FEED_HEADER, rows))
+        say("By region, with the bound activity")
+        say(table(["net", "region", "points", "total (mA)", "largest (mA)"], region_rows))
+        say("")
 
-    # Grid
-    summary = []
-    rows = []
-    for activity in ACTIVITIES:
-        merged = {}
-        rails = []
-        for net in ("VDD", "VSS"):
-            classes, rail, _, _ = grid[activity, net]
-            rails.append((net, rail))
-            for key, entry in classes.items():
-                if key not in merged or entry["ratio"] > merged[key]["ratio"]:
-                    merged[key] = dict(entry, net=net, count=entry["count"] + merged.get(key, {}).get("count", 0))
-                else:
-                    merged[key]["count"] += entry["count"]
-        net, rail = max(rails, key=lambda item: item[1]["ratio"])
-        merged[("wire", "Metal1", f"{rail['width']:.2f} um rails, cell currents")] = {
-            "count": sum(item[1]["segments"] for item in rails), "ratio": rail["ratio"],
-            "current_ma": rail["current_ma"], "limit_ma": rail["limit_ma"], "where": rail["where"], "net": net}
-        order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
-        for key in sorted(merged, key=lambda item: (item[0] == "via", order.index(item[1]), item[2])):
-            entry = merged[key]
-            kind, layer, name = key
-            limit_text = f"{entry['limit_ma']:.3f}" + (" per cut" if kind == "via" else "")
-            if activity == "bound":
-                rows.append([layer, name, entry["count"], f"{entry['current_ma']:.4f}", limit_text,
-                             f"{entry['limit_ma'] * factor:.3f}", f"{1.0 / entry['ratio']:.2f}" if entry["ratio"] > 0 else "-",
-                             f"{entry['net']} {entry['where']}"])
-            if entry["ratio"] > 1.0:
-                failures.append(f"{activity}: {layer} {name} carries {entry['current_ma']:.4f} mA at {entry['net']} "
-                                f"{entry['where']}, over the derated {entry['limit_ma'] * factor:.4f} mA")
-        worst = max(merged.items(), key=lambda item: item[1]["ratio"])
-        summary.append((f"supply grid, {activity} activity", worst[0][1] + " " + worst[0][2],
-                        f"{worst[1]['net']} {worst[1]['where']}", worst[1]["ratio"]))
-    grid_table = table(["layer", "kind", "pieces", "largest (mA)", "limit (mA)", "derated (mA)", "margin",
-                        "where (um)"], rows)
-    tables.append(("grid", "Supply grid", grid_table))
-    say(f"Supply grid at the {corner} corner with the bound activity (margin = derated limit / largest current)")
-    say(grid_table)
-    for activity in ACTIVITIES:
-        for net in ("VDD", "VSS"):
-            rail = grid[activity, net][1]
-            say(f"{activity} {net}: {rail['cells']} cells on {rail['segments']} rail ends, "
-                f"{grid[activity, net][3]} pieces in the grid analysis")
-    say("")
+        # Grid
+        summary = []
+        rows = []
+        for activity in ACTIVITIES:
+            merged = {}
+            rails = []
+            for net in ("VDD", "VSS"):
+                classes, rail, _, _ = grid[activity, net]
+                rails.append((net, rail))
+                for key, entry in classes.items():
+                    if key not in merged or entry["ratio"] > merged[key]["ratio"]:
+                        merged[key] = dict(entry, net=net, count=entry["count"] + merged.get(key, {}).get("count", 0))
+                    else:
+                        merged[key]["count"] += entry["count"]
+            net, rail = max(rails, key=lambda item: item[1]["ratio"])
+            merged[("wire", "Metal1", f"{rail['width']:.2f} um rails, cell currents")] = {
+                "count": sum(item[1]["segments"] for item in rails), "ratio": rail["ratio"],
+                "current_ma": rail["current_ma"], "limit_ma": rail["limit_ma"], "where": rail["where"], "net": net}
+            order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Via1", "Via2", "Via3", "Via4",
+                     "TopVia1"]
+            for key in sorted(merged, key=lambda item: (item[0] == "via", order.index(item[1]), item[2])):
+                entry = merged[key]
+                kind, layer, name = key
+                limit_text = f"{entry['limit_ma']:.3f}" + (" per cut" if kind == "via" else "")
+                if activity == "bound":
+                    rows.append([short, layer, name, entry["count"], f"{entry['current_ma']:.4f}", limit_text,
+                                 f"{entry['limit_ma'] * factor:.3f}",
+                                 f"{1.0 / entry['ratio']:.2f}" if entry["ratio"] > 0 else "-",
+                                 f"{entry['net']} {entry['where']}"])
+                if entry["ratio"] > 1.0:
+                    rate_failures.append(f"{activity}: {layer} {name} carries {entry['current_ma']:.4f} mA at "
+                                         f"{entry['net']} {entry['where']}, over the derated "
+                                         f"{entry['limit_ma'] * factor:.4f} mA")
+            worst = max(merged.items(), key=lambda item: item[1]["ratio"])
+            summary.append((f"supply grid, {activity} activity", worst[0][1] + " " + worst[0][2],
+                            f"{worst[1]['net']} {worst[1]['where']}", worst[1]["ratio"]))
+        tables["grid"] += rows
+        say(f"Supply grid at the {corner} corner with the bound activity at {label} "
+            "(margin = derated limit / largest current)")
+        say(table(GRID_HEADER, rows))
+        for activity in ACTIVITIES:
+            for net in ("VDD", "VSS"):
+                rail = grid[activity, net][1]
+                say(f"{activity} {net}: {rail['cells']} cells on {rail['segments']} rail ends, "
+                    f"{grid[activity, net][3]} pieces in the grid analysis")
+        say("")
 
-    # Clocks
-    clocks.sort(key=lambda net: -max(net["wire_ratio"], net["via_ratio"]))
-    rows = []
-    for net in clocks[:8]:
-        rows.append([net["net"], net["clock"], net["cell"], f"{net['capacitance_pf']:.3f}", f"{net['average_ma']:.4f}",
-                     net["wire"], f"{net['wire_limit_ma'] * factor:.3f}", f"{1.0 / net['wire_ratio']:.2f}",
-                     f"{1.0 / net['via_ratio']:.2f}" if net["via_ratio"] > 0 else "-", f"{net['rms_ma']:.3f}"])
-    for net in clocks:
-        if net["wire_ratio"] > 1.0:
-            failures.append(f"clock net {net['net']} carries {net['average_ma']:.4f} mA on {net['wire']}, over the "
-                            f"derated {net['wire_limit_ma'] * factor:.4f} mA")
-        if net["via_ratio"] > 1.0:
-            failures.append(f"clock net {net['net']} carries {net['average_ma']:.4f} mA through {net['via']}, over the "
-                            f"derated {net['via_limit_ma'] * factor:.4f} mA")
-    worst = clocks[0]
-    summary.append(("clock nets", f"{worst['net']} ({worst['cell']}), {worst['wire']}", worst["driver"],
-                    max(worst["wire_ratio"], worst["via_ratio"])))
-    rows = []
-    for clock in ("clk", "hclk"):
-        for kind in ("trunk", "tree", "gated"):
-            group = [net for net in clocks if net["clock"] == clock and net["kind"] == kind]
-            if not group:
-                continue
-            least = group[0]
-            rows.append([clock, kind, len(group), f"{max(net['capacitance_pf'] for net in group):.3f}",
-                         f"{max(net['average_ma'] for net in group):.4f}", least["net"], least["wire"],
-                         f"{1.0 / least['wire_ratio']:.2f}", f"{1.0 / least['via_ratio']:.2f}" if least["via_ratio"] > 0 else "-",
-                         f"{max(net['rms_ma'] for net in group):.3f}"])
-    if not any(row[1] == "trunk" for row in rows):
-        print("FAIL no trunk among the clock nets")
-        return 1
-    kind_table = table(["clock", "part", "nets", "largest C (pF)", "largest average (mA)", "least margin",
-                        "its narrowest wire", "wire margin", "via margin", "largest RMS (mA)"], rows)
-    tables.append(("clock", "Clock nets by part", kind_table))
-    clock_table = table(["net", "clock", "driver", "C (pF)", "average (mA)", "narrowest wire", "derated (mA)",
-                         "wire margin", "via margin", "RMS (mA)"], rows)
-    tables.append(("clock", "Clock nets", clock_table))
-    say(f"Clock nets at {clock_volts:.2f} V: {len(clocks)} nets, the least margin first")
-    say(clock_table)
-    say("By part of the tree")
-    say(kind_table)
-    say("")
+        # Clocks
+        rows = []
+        for net in clocks[:8]:
+            rows.append([short, net["net"], net["clock"], net["cell"], f"{net['capacitance_pf']:.3f}",
+                         f"{net['average_ma']:.4f}", net["wire"], f"{net['wire_limit_ma'] * factor:.3f}",
+                         f"{1.0 / net['wire_ratio']:.2f}", f"{1.0 / net['via_ratio']:.2f}" if net["via_ratio"] > 0 else "-",
+                         f"{net['rms_ma']:.3f}"])
+        tables["clock"] += rows
+        for net in clocks:
+            if net["wire_ratio"] > 1.0:
+                rate_failures.append(f"clock net {net['net']} carries {net['average_ma']:.4f} mA on {net['wire']}, "
+                                     f"over the derated {net['wire_limit_ma'] * factor:.4f} mA")
+            if net["via_ratio"] > 1.0:
+                rate_failures.append(f"clock net {net['net']} carries {net['average_ma']:.4f} mA through {net['via']}, "
+                                     f"over the derated {net['via_limit_ma'] * factor:.4f} mA")
+        worst = clocks[0]
+        summary.append(("clock nets", f"{worst['net']} ({worst['cell']}), {worst['wire']}", worst["driver"],
+                        max(worst["wire_ratio"], worst["via_ratio"])))
+        say(f"Clock nets at {result['clock_volts']:.2f} V at {label}: {len(clocks)} nets, the least margin first")
+        say(table(CLOCK_HEADER, rows))
+        rows = []
+        for clock in ("clk", "hclk"):
+            for kind in ("trunk", "tree", "gated"):
+                group = [net for net in clocks if net["clock"] == clock and net["kind"] == kind]
+                if not group:
+                    continue
+                least = group[0]
+                rows.append([short, clock, kind, len(group), f"{max(net['capacitance_pf'] for net in group):.3f}",
+                             f"{max(net['average_ma'] for net in group):.4f}", least["net"], least["wire"],
+                             f"{1.0 / least['wire_ratio']:.2f}",
+                             f"{1.0 / least['via_ratio']:.2f}" if least["via_ratio"] > 0 else "-",
+                             f"{max(net['rms_ma'] for net in group):.3f}"])
+        tables["part"] += rows
+        say("By part of the tree")
+        say(table(PART_HEADER, rows))
+        say("")
 
-    rows = []
-    for item, place, where, ratio in summary:
-        rows.append([item, place, where] + [f"{factor_at / (ratio * factor):.2f}" for factor_at in factors])
-    summary_table = table(["figure", "least margin", "where", *[f"margin at {energy} eV" for energy in span]], rows)
-    tables.insert(0, ("least", "Least margins", summary_table))
-    say(f"Least margins over the span of activation energy (exponent {limits['black']['current_exponent']:g})")
-    say(summary_table)
-    say("")
+        rows = []
+        for item, place, where, ratio in summary:
+            rows.append([short, item, place, where] + [f"{factor_at / (ratio * factor):.2f}" for factor_at in factors])
+        tables["least"] += rows
+        least_header = ["rate", "figure", "least margin", "where", *[f"margin at {energy} eV" for energy in span]]
+        say(f"Least margins at {label} over the span of activation energy "
+            f"(exponent {limits['black']['current_exponent']:g})")
+        say(table(least_header, rows))
+        say("")
+        say(f"{label}: {'FAIL, ' + str(len(rate_failures)) + ' figures over their limits' if rate_failures else 'PASS'}")
+        say("")
+        failures += [f"{label} {failure}" for failure in rate_failures]
 
     for failure in failures:
         say(f"FAIL {failure}")
@@ -627,18 +690,52 @@ def main():
     text = "\n".join(report) + "\n"
     with open(arguments.report, "w") as handle:
         handle.write(text)
+
+    # Tables of the integration notes, one a quantity with the rates in turn. The region table
+    # gives the rates side by side.
+    shorts = [short for _, short, _, _ in rates]
+    region_rows = []
+    for index, row in enumerate(tables["region"][0][1]):
+        merged_row = row[:3]
+        for short, rows in tables["region"]:
+            if rows[index][:3] != row[:3]:
+                print(f"FAIL the feed points differ between {shorts[0]} and {short}")
+                return 1
+            merged_row += rows[index][3:]
+        region_rows.append(merged_row)
+    region_header = ["net", "region", "points"] + [f"{name} at {short}" for short in shorts
+                                                   for name in ("total (mA)", "largest (mA)")]
+    groups = [
+        ("least", [("Least margins", table(least_header, tables["least"]))]),
+        ("power", [("Power by corner", table(POWER_HEADER, tables["power"]))]),
+        ("feed", [("Feed points", table(FEED_HEADER, tables["feed"])),
+                  ("Feed points by region", table(region_header, region_rows))]),
+        ("grid", [("Supply grid", table(GRID_HEADER, tables["grid"]))]),
+        ("clock", [("Clock nets by part", table(PART_HEADER, tables["part"])),
+                   ("Clock nets", table(CLOCK_HEADER, tables["clock"]))]),
+    ]
     with open(arguments.tables, "w") as handle:
-        handle.write(".. Written by checks/em_check.py (make em) from the final layout.\n\n")
+        handle.write(".. Written by checks/em_check.py (make em) from the final layout, at "
+                     + " and ".join(shorts) + ".\n\n")
         # Markers let the integration notes include the tables one group at a time
-        for group in ("least", "power", "feed", "grid", "clock"):
+        for group, items in groups:
             handle.write(f".. table-{group}-start\n\n")
-            for key, title, body in tables:
-                if key == group:
-                    indented = "\n".join("   " + line for line in body.splitlines())
-                    handle.write(f".. table:: {title}\n\n{indented}\n\n")
+            for title, body in items:
+                indented = "\n".join("   " + line for line in body.splitlines())
+                handle.write(f".. table:: {title}\n\n{indented}\n\n")
             handle.write(f".. table-{group}-end\n\n")
     print(text, end="")
     return 1 if failures else 0
+
+
+POWER_HEADER = (["rate", "activity", "corner", "V"] + [label + " (mW)" for _, label in GROUPS]
+                + ["total (mW)", "current (mA)"])
+FEED_HEADER = ["rate", "activity", "net", "points", "total (mA)", "largest (mA)", "at (um)", "mean (mA)"]
+GRID_HEADER = ["rate", "layer", "kind", "pieces", "largest (mA)", "limit (mA)", "derated (mA)", "margin", "where (um)"]
+CLOCK_HEADER = ["rate", "net", "clock", "driver", "C (pF)", "average (mA)", "narrowest wire", "derated (mA)",
+                "wire margin", "via margin", "RMS (mA)"]
+PART_HEADER = ["rate", "clock", "part", "nets", "largest C (pF)", "largest average (mA)", "least margin",
+               "its narrowest wire", "wire margin", "via margin", "largest RMS (mA)"]
 
 
 if __name__ == "__main__":

@@ -40,6 +40,11 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# Core clock period of the session, which the constraints take from CLK_PERIOD_NS
+set output [open $out_dir/period_${corner}_$activity.txt w]
+puts $output [get_property [get_clocks clk] period]
+close $output
+
 # Activity
 # The workload's comes from its gate-level run. The bound gives every data net the same toggle
 # rate per core clock period, and clocks toggle at their own rate.
