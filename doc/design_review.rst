@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan added four cases (DR-10 to DR-13). Each row gives the failing case,
+the plan added four cases (DR-10 to DR-13). The 133 MHz speed grade added
+four more (DR-14 to DR-17), worked through from the kit's SRAM Liberty and the
+released layout timed at 7.5 ns (run 014). Each row gives the failing case,
 the fix that went into the specification, and the test or run that covers it.
 A row whose test does not exist yet says so.
 
@@ -137,3 +139,38 @@ A row whose test does not exist yet says so.
      - ``hresetn`` clears copy-pending and the request, and the request rises
        one ``hclk`` cycle after the copy.
      - Reset run: ``hresetn`` swept across every cycle of the copy.
+   * - DR-14
+     - At 7.5 ns an SRAM read does not fit with a balanced tree. The read
+       takes 6.42 to 6.86 ns at slow, 6.7 to 7.2 ns with the derate, and with
+       the scan flop's 0.33 ns setup and 0.25 ns uncertainty needs about
+       7.3 ns. The released layout missed by 0.186 ns on six macros, with
+       the macro clock 0.14 to 0.24 ns after the capture register.
+     - high
+     - Each macro's clock pins get their own buffer on a higher tree net, so
+       that they arrive 0.3 ns ahead of the capture registers.
+     - Runs 014 and 015; sign-off slack in the 133 MHz configuration, where
+       every read of the ten macros must pass at slow.
+   * - DR-15
+     - Clocking the macros early widens the tree's skew, which the 0.6 ns
+       limit counts with the SRAM clock pins, and takes setup time from the
+       SRAM inputs.
+     - medium
+     - A lead of 0.3 ns, not more. The SRAM inputs keep over 1.4 ns.
+     - Own clock-tree check at every corner and mode (skew 0.518 ns at slow
+       in run 015). ``make slack-classes`` lists the SRAM input class.
+   * - DR-16
+     - The fetch port keeps its 4.2 ns outside the block, so at 7.5 ns its
+       paths have only 3.3 ns inside.
+     - low
+     - None needed. The fetch paths kept about 1 ns at 7.5 ns before and
+       after the change.
+     - Sign-off's port budgets in the 133 MHz configuration; fetch class of
+       ``make slack-classes`` (runs 014 and 015).
+   * - DR-17
+     - Currents scale with the clock. At 120 MHz the least grid margin under
+       the vectorless bound was 1.12 (a Metal1 rail beside three size-16
+       clock drivers), so at 133 MHz it falls to about 1.01.
+     - high
+     - Electromigration is judged at both rates, and the layout must meet
+       its derated limits at 133 MHz.
+     - ``make em`` at 120 and 133 MHz on the final layout.
