@@ -712,10 +712,13 @@ shared logic, reset and top level                 240       2,017
 synthesized standard cells                     44,044     702,937
 =============================================  ======  ==========
 
-The layout adds to that. In the final layout (run 010, commit ``1a89bb6``) the
-scan swap adds 107,296 um2 without adding cells, the clock tree 1,465 cells,
-timing repair 6,492 buffers and 200 remapped gates, hold repair 669 cells,
-antenna repair 37 diodes, and tie cells and port buffers 2,556, while 2,284
-synthesis buffers, inverters and ties are removed. The block ends at 53,179
-standard cells (917,110 um2) and the ten SRAMs (1,503,215 um2). The generated
-*Cells and area by unit* document gives every row and the instances it takes.
+Synthesis at 7.5 ns, which the layout is built for since the 133 MHz grade,
+gives 44,246 cells (707,319 um2), 202 more. The layout adds to that. In the
+final layout (run 017, commit ``50c5c98``) the scan swap adds 107,652 um2
+without adding cells, the clock tree 1,454 cells with the SRAMs' own clock
+buffers, timing repair 6,744 buffers and 383 remapped gates, hold repair 668
+cells, antenna repair 38 diodes, and tie cells and port buffers 2,554, while
+2,477 synthesis buffers, inverters and ties are removed. The block ends at
+53,610 standard cells (920,090 um2) and the ten SRAMs (1,503,215 um2). The
+generated *Cells and area by unit* document gives every row and the instances
+it takes.

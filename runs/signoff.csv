@@ -1,15 +1,29 @@
 name,figure,value
 fusion_blender,bench_cycles_per_kpixel,1353
-fusion_blender,cell_area_um2,916544
+fusion_blender,cell_area_um2,919337
 fusion_blender,core_area_um2,4.38368e+06
 fusion_blender,die_area_um2,4.61435e+06
 fusion_blender,excepted_endpoints,3708
 fusion_blender,exceptions,16
-fusion_blender,hold_slack_ns,0.059561
+fusion_blender,hold_slack_ns,0.060752
 fusion_blender,max_delays_ns,48.333
 fusion_blender,period_ns,8.333
-fusion_blender,power_mw,63.8227
-fusion_blender,setup_slack_ns,0.646961
-fusion_blender,synth_cells,44044
+fusion_blender,power_mw,63.6391
+fusion_blender,setup_slack_ns,1.01259
+fusion_blender,synth_cells,44246
 fusion_blender,timed_endpoints,33887
-fusion_blender,wire_length_um,2.72807e+06
+fusion_blender,wire_length_um,2.75903e+06
+fusion_blender_133,bench_cycles_per_kpixel,1353
+fusion_blender_133,cell_area_um2,919337
+fusion_blender_133,core_area_um2,4.38368e+06
+fusion_blender_133,die_area_um2,4.61435e+06
+fusion_blender_133,excepted_endpoints,3708
+fusion_blender_133,exceptions,16
+fusion_blender_133,hold_slack_ns,0.060752
+fusion_blender_133,max_delays_ns,47.5
+fusion_blender_133,period_ns,7.5
+fusion_blender_133,power_mw,70.672
+fusion_blender_133,setup_slack_ns,0.179583
+fusion_blender_133,synth_cells,44246
+fusion_blender_133,timed_endpoints,33887
+fusion_blender_133,wire_length_um,2.75903e+06
