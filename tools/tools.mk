@@ -23,6 +23,7 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 EQUIV_THREADS ?= 8
 EQUIV_WALL ?= 3600
+EQUIV_VERSION = $(shell $(EQUIV) --version)
 EQUIV_RTL_TEMPLATE = tools/eqcheck_rtl.yaml
 EQUIV_LAYOUT_TEMPLATE = tools/eqcheck_layout.yaml
 
