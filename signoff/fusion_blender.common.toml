@@ -1,11 +1,12 @@
 # fusion_blender: what both speed grades share, the layout's files, macros, scan, crossings,
 # allowed inputs and power. fusion_blender.toml (120 MHz) and fusion_blender_133.toml include it.
 
-# The filled layout after the ECO stage, which the GDS and the hand-off views come from too
+# The filled layout after the ECO stage, which the GDS and the hand-off views come from too.
+# Each configuration names its layout's build folder as flow_build.
 [files]
-synth = "build/flow/synth/fusion_blender.v"
-def = "build/flow/fill.def"
-gds = "build/flow/fusion_blender.gds"
+synth = "$flow_build/synth/fusion_blender.v"
+def = "$flow_build/fill.def"
+gds = "$flow_build/fusion_blender.gds"
 
 # SRAMs
 # Four IR line-cache banks (two-port), and one statistics, one weight and four pixel-delay

@@ -9,3 +9,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[vars]
+flow_build = "build/flow"

@@ -21,3 +21,6 @@ sdc = ["constraints/shift.sdc"]
 [[goal]]
 figure = "period_ns"
 max = 7.5
+
+[vars]
+flow_build = "build/flow"
