@@ -13,17 +13,22 @@ include checks/checks.mk
 include checks/handoff.mk
 include checks/activity.mk
 include checks/em.mk
+include eco/eco.mk
+include eco/checks.mk
+include checks/eco.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
-# One layout signs off at the specified 120 MHz and at the 133 MHz grade
-SIGNOFF_GRADES = $(DESIGN) $(DESIGN)_133
+# Release 1.1's layout signs off at the specified 120 MHz and at the 133 MHz grade, and so does
+# release 1.2, its functional ECO 1
+SIGNOFF_GRADES = $(DESIGN) $(DESIGN)_133 $(DESIGN)_eco1 $(DESIGN)_eco1_133
 SIGNOFF_JOBS ?= 8
 
 .PHONY: help test ci model-test cases cases-check grade-design-check grade-design-check-bad bench bench-133 xcheck xcheck-bad
 
 help:
 	@echo "make test        the CI run: model, cases, bench, coverage and mutants, flow through placement with its checks"
-	@echo "make signoff     every level from RTL to GDS, the sign-off command at 120 and 133 MHz and the own checks"
+	@echo "make signoff     release 1.1 and its ECO 1 (release 1.2) from RTL to GDS, the sign-off command at 120 and 133 MHz on both, and the own checks"
+	@echo "make eco1        functional ECO 1 on release 1.1's filled layout, in build/eco1; make eco1-handoff for its views"
 	@echo "make handoff     the final layout's GDS and views in build/handoff, with their manifest"
 	@echo "make eco-loop    the ECO stage on sign-off's parasitics, then make signoff again"
 	@echo "make em          power by corner, feed-point currents and electromigration of the final layout"
@@ -31,7 +36,7 @@ help:
 
 test: ci
 
-ci: model-test cases-check grade-design-check grade-design-check-bad bench bench-133 ci-flow ci-flow-bad-sdc equiv early check-floorplan check-floorplan-bad xcheck xcheck-bad
+ci: model-test cases-check grade-design-check grade-design-check-bad bench bench-133 ci-flow ci-flow-bad-sdc equiv early check-floorplan check-floorplan-bad xcheck xcheck-bad eco1-ci
 	@echo "ci: all steps passed"
 
 # Reference model and generated cases
@@ -51,6 +56,7 @@ cases-check:
 # The 133 MHz grade's design file is design.json with the core clock at 7.5 ns
 grade-design-check:
 	python3 signoff/grade_design.py --period 7.5 --out signoff/design_133.json --check
+	python3 signoff/grade_design.py --design eco/design.json --period 7.5 --out eco/design_133.json --check
 
 grade-design-check-bad:
 	@if python3 signoff/grade_design.py --period 7.4 --out signoff/design_133.json --check; then \
@@ -87,10 +93,11 @@ handoff: gds views
 
 # Whole sign-off from a clean checkout: layout to GDS and views, the command on what is handed
 # off, and the own checks. Every step runs, and the target fails if any of them did.
-signoff: handoff
+signoff: handoff eco1-handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco1-own-checks eco-wiring eco-clock-trace || status=1; \
 	echo "signoff: verdicts in $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)/report.json)"; exit $$status
 
 # Where sign-off's parasitics show a miss that the flow's extraction did not, the ECO stage
