@@ -31,12 +31,15 @@ eco1_layout = $(call eco1_stage,$(1),$(2) eco/eco1_common.tcl $(FLOW_COMMON) $(F
 	BUILD_DIR=$(ECO1_FLOW) ECO_START_DB=$(ECO1_START) CLK_PERIOD_NS=$(FLOW_PERIOD) $(call PNR_RUN,$(2),$(ECO1_FLOW)/logs/$(1).log),\
 	$(PNR_VERSION) clk $(FLOW_PERIOD))
 
-# The patched copy: RTL, bench, cases and design file, with lists of the copy's sources
+# The patched copy: RTL, bench, cases and design file, with lists of the copy's sources. It is
+# made aside and synchronized by content, so that files which stay the same are not rewritten
+# under a run that reads them.
 eco1-src:
-	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@cp -r rtl tb tests design.json $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	@for list in files_ihp.f files_sky130.f; do sed 's|^rtl/|$(ECO1_SRC)/rtl/|' rtl/$$list > $(ECO1_SRC)/$$list; done
+	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new $(ECO1_SRC)
+	@cp -r rtl tb tests design.json $(ECO1_SRC).new/
+	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC).new < $$patch || exit 1; done
+	@for list in files_ihp.f files_sky130.f; do sed 's|^rtl/|$(ECO1_SRC)/rtl/|' rtl/$$list > $(ECO1_SRC).new/$$list; done
+	@rsync -a --delete --checksum $(ECO1_SRC).new/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).new
 	@echo "eco1-src: $(ECO1_PATCHES) applied to a copy in $(ECO1_SRC)"
 
 # The patched RTL synthesized with the release's script, at the flow's period
