@@ -7,7 +7,11 @@ and worked only from the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
 the plan added four cases (DR-10 to DR-13). The 133 MHz speed grade added
 four more (DR-14 to DR-17), worked through from the kit's SRAM Liberty and the
-released layout timed at 7.5 ns (run 014). Each row gives the failing case,
+released layout timed at 7.5 ns (run 014). Functional ECO 1 (release 1.2) was
+reviewed by a reviewer who had no part in its plan, from the requirements, the
+plan and release 1.1 as built, and added DR-18 to DR-21. Its ERROR sequence
+held in every case tried; all four faults lie in how the change reaches the
+layout. Each row gives the failing case,
 the fix that went into the specification, and the test or run that covers it.
 A row whose test does not exist yet says so.
 
@@ -174,3 +178,53 @@ A row whose test does not exist yet says so.
      - Electromigration is judged at both rates, and the layout must meet
        its derated limits at 133 MHz.
      - ``make em`` at 120 and 133 MHz on the final layout.
+   * - DR-18
+     - The nearest ``hclk`` leaf to free sites beside the slave is the
+       register file's gated branch, which has edges only in a write's data
+       phase. A new flop on it misses the edge after an error read with no
+       write beside it: ``hreadyout`` stays 0 and the bus hangs, and
+       ``BUS_ERROR`` never sets. Scan flush does not show it, since
+       ``scan_en`` opens every gate.
+     - high
+     - Each new flop takes the clock branch that it has in the patched
+       netlist, traced through the clock gates. ``BUS_ERROR`` and the
+       response hang on ungated ``hclk`` leaves.
+     - ``make eco-clock-trace`` (fails on a flop moved to the gated branch,
+       ``eco-clock-trace-bad``). Error reads with no write before or after
+       them in the patched testbench, run on the ECO's netlist with its
+       parasitics in the gate-level runs of both ECO configurations.
+   * - DR-19
+     - The changed logic was assumed. Had release 1.1 decoded ``haddr[11:2]``
+       alone, a word write to 0x00E would write 0x00C, while the patched RTL
+       answers ERROR and writes nothing; every write enable would change, yet
+       only the response and read cones would be copied.
+     - medium
+     - An equivalence run between release 1.1's synthesized netlist and the
+       patched one names every register whose next state changed. Those
+       cones are copied, and the targets are derived from them.
+     - ``make eco1-diff`` and its list in run 018. Sign-off's equivalence of
+       the ECO's layout with the patched netlist and RTL. A word write to
+       0x00E with the register read back, in the patched testbench.
+   * - DR-20
+     - A new flop adds a sink and wire to an ``hclk`` leaf, which a frozen
+       clock tree either reports or passes only by not comparing nets.
+       Holding only ``clk`` nets lets the router rip up other ``hclk`` leaves,
+       chain-7 links and AHB nets, and a reroute target set before the run
+       cannot bound what the router then decides.
+     - medium
+     - Every net is held except those that the ECO names: new and changed
+       nets, the leaf that gains the flop, the chain-7 links. The leaf's new
+       sink is listed in ``[frozen]`` with its reason, and the reroute target
+       is the count of named nets.
+     - ``make eco-wiring`` compares every net's wiring with the start (fails
+       on a moved ``clk`` segment, ``eco-wiring-bad``). ``[frozen]`` in both
+       ECO configurations. Hold at fast in both modes.
+   * - DR-21
+     - With release 1.1's routed database before fill as the start, fill is
+       redone over the whole die, so every filler counts as added and the
+       placement check sees filled sites that were empty.
+     - medium
+     - The start is release 1.1's filled database, the one its sign-off
+       read. Fillers are removed only under new cells.
+     - ``[frozen]`` figures of both ECO configurations against the ECO's
+       targets. The run record lists every added and removed cell.

@@ -37,9 +37,11 @@ port                  dir  width  clock  meaning
 ``hsize``             in   3      hclk   transfer size
 ``hwdata``            in   32     hclk   write data
 ``hready``            in   1      hclk   previous transfer done
-``hreadyout``         out  1      hclk   always 1: every transfer takes no wait state
+``hreadyout``         out  1      hclk   0 in the first cycle of an ERROR response, 1
+                                         otherwise (from release 1.2)
 ``hrdata``            out  32     hclk   read data
-``hresp``             out  1      hclk   always 0 (OKAY)
+``hresp``             out  1      hclk   1 (ERROR) in both cycles of an ERROR response, 0
+                                         (OKAY) otherwise (from release 1.2)
 ``scan_en``           in   1             scan shift enable, 0 in functional mode
 ``test_mode``         in   1             test mode, 0 in functional mode
 ``scan_in``           in   8             scan chain inputs
@@ -102,16 +104,46 @@ AHB-Lite slave
 ==============
 
 The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are
-high at an ``hclk`` edge (NONSEQ or SEQ; IDLE and BUSY are ignored). It
-answers every transfer with no wait state and OKAY. Only 32-bit accesses
-(``hsize`` = 2) to word-aligned addresses write a register. A narrower write
-has no effect, and a read of any size returns the whole word. Reads of an
-unmapped address return 0 and writes to one are ignored. The read data of an
-address phase is taken from the registers at the end of that phase, so a read
+high at an ``hclk`` edge (NONSEQ or SEQ). IDLE and BUSY are ignored and are
+never answered with ERROR. The mapped words are at 0x000, 0x004 and 0x00C to
+0x048 (see Registers), and the rest of the 4 KB window, 0x008 included, is
+unmapped. A read of any size within a mapped word returns the whole word, and
+a 32-bit write (``hsize`` = 2) to a word-aligned mapped address writes it.
+Both are answered with OKAY and no wait state. The read data of an address
+phase is taken from the registers at the end of that phase, so a read
 directly after a write to the same register returns the new value.
+
+From release 1.2, every transfer to an unmapped address and every write that
+is narrower than 32 bits or not word-aligned gets the two-cycle ERROR
+response of AHB-Lite. For example, a byte write to ``FILTER`` at 0x048 and a
+word write at 0x00E both get ERROR. An erroneous write changes no register,
+and an erroneous read returns 0. Release 1.1 answered every transfer with
+OKAY and no wait state, ignored such writes and returned 0 for a read of an
+unmapped address.
 
 The first transfer after ``hresetn`` rises is taken, in the first ``hclk``
 cycle.
+
+ERROR response
+--------------
+
+The response fills the two ``hclk`` cycles after the erroneous transfer's
+address phase. In the address phase itself ``hresp`` and ``hrdata`` still
+belong to the data phase of the previous transfer.
+
+=============  =========  ========  ========  ==================================================
+cycle          hreadyout  hresp     hrdata    bus
+=============  =========  ========  ========  ==================================================
+address phase  1          previous  previous  the erroneous transfer is taken, and ``BUS_ERROR``
+                                              is set at the edge that ends the cycle
+first cycle    0          1         0         the next address phase is not taken, because
+                                              ``hready`` is low, and the master may replace it
+                                              with IDLE
+second cycle   1          1         0         the next address phase is taken as usual
+=============  =========  ========  ========  ==================================================
+
+While ``hresetn`` is low, ``hreadyout`` is 1, ``hresp`` 0, ``hrdata`` 0 and
+``BUS_ERROR`` 0. ``rst_n`` does not reach the slave.
 
 Registers
 ---------
@@ -123,7 +155,8 @@ offset   name             access  reset       fields
                                               reads 0
 0x004    ``STATUS``       R/W1C   0           bit 0 ``CORE_RESET``, bit 1 ``BUSY``, bit 2
                                               ``COPY_PENDING``, bit 3 ``SIZE_ERROR`` (W1C), bit 4
-                                              ``COMMIT_LOST`` (W1C), bit 5 ``WEIGHTS_VALID``
+                                              ``COMMIT_LOST`` (W1C), bit 5 ``WEIGHTS_VALID``, bit 6
+                                              ``BUS_ERROR`` (W1C, from release 1.2)
 0x00C    ``FRAME_COUNT``  RW      0           bits 15:0, frames to run after the set is taken
 0x010    ``OUT_SIZE``     RW      0           bits 10:0 width ``W``, bits 26:16 height ``H``
 0x014    ``SRC_SIZE``     RW      0           bits 10:0 width ``SW``, bits 26:16 height ``SH``
@@ -144,8 +177,9 @@ offset   name             access  reset       fields
                                               ``EPS``
 =======  ===============  ======  ==========  ======================================================
 
-Unused bits read 0. The live registers are those from ``FRAME_COUNT`` to
-``FILTER``.
+Unused bits read 0. ``CTRL`` reads as 0, as in release 1.1, and a read of an
+unmapped address returns 0. The live registers are those from
+``FRAME_COUNT`` to ``FILTER``.
 
 Status
 ------
@@ -162,6 +196,12 @@ A frame is legal when ``W`` and ``H`` are multiples of 16, ``16 <= W <= 1280``,
 sets ``SIZE_ERROR`` and starts nothing. A commit while ``COPY_PENDING`` is set
 or the handshake has not closed sets ``COMMIT_LOST`` and is otherwise ignored.
 
+From release 1.2, every ERROR response sets ``BUS_ERROR``, for hosts that mask
+bus faults. It is set at the end of the erroneous address phase, so a read of
+``STATUS`` taken in the response's second cycle already shows it. Only an OKAY
+write to ``STATUS`` (a word write at 0x004) with bit 6 set clears it. In
+release 1.1 bit 6 reads 0.
+
 Requests that meet
 ==================
 
@@ -176,15 +216,28 @@ commit while a frame runs                      the set is copied at once and tak
 commit while ``COPY_PENDING``                  refused, ``COMMIT_LOST`` set
 commit of an oversized frame                   refused, ``SIZE_ERROR`` set, no frame started
 write and commit in consecutive transfers      the commit copies the value just written
+erroneous transfer in the second cycle of an   taken, and its own response follows at once.
+ERROR response                                 ``BUS_ERROR`` stays set.
+W1C of ``BUS_ERROR`` in a write's data phase,  ``BUS_ERROR`` stays set. The new ERROR sets it at the
+next address phase erroneous                   edge where the write would clear it, and the set wins.
+erroneous write to ``STATUS`` with bit 6 set   ERROR response, ``BUS_ERROR`` stays set (for example a
+                                               byte write at 0x004 or a word write at 0x006)
 ``hresetn`` during a copy                      the copy is dropped. The core keeps its shadow set or
                                                has already taken the whole new one.
+``hresetn`` low at the end of an erroneous     the transfer is not taken and no response follows
+address phase
+``hresetn`` in the first or second cycle of    the response ends at once and ``BUS_ERROR`` is
+an ERROR response                              cleared
 ``rst_n`` before the core has taken the set    the request stays pending and the core takes the whole
                                                set after its reset ends
 ``rst_n`` after the core has taken the set     the set is cleared with the shadow registers, as after
                                                any ``rst_n``, and the host commits again
-first transfer after ``hresetn`` rises         taken normally
+first transfer after ``hresetn`` rises         taken normally, also after a reset that ended an ERROR
+                                               response
 first transfer after ``rst_n`` rises           AHB is unaffected. The core takes a pending set on the
                                                fifth ``clk`` edge after the release at the earliest.
 SV pixel or response beat in the first cycle   not taken: ``sv_ready`` and ``fetch_rsp_ready`` stay low
 after ``rst_n`` rises                          until the core's synchronized reset ends, two edges later
 =============================================  ==========================================================
+
+The rows on ERROR responses and ``BUS_ERROR`` hold from release 1.2.

@@ -656,6 +656,90 @@ filler cells                           ``sg13g2_fill_1``, ``_2``,      the kit's
                                        ``_4`` and ``_8`` only          spacing at the cell edges
 =====================================  ==============================  ==========================================
 
+Functional ECO 1: AHB error response (release 1.2)
+==================================================
+
+Release 1.2 changes the AHB slave so that a transfer to an unmapped word, or a
+write that is not an aligned 32-bit word, gets the two-cycle ERROR response of
+AHB-Lite, and so that ``STATUS`` bit 6, ``BUS_ERROR``, keeps a record of it.
+*Fusion blender ports* gives the behaviour. Nothing else changes: the core,
+the register set, the streaming ports and the pins stay as in release 1.1.
+
+The change is made as an ECO on release 1.1's filled layout, not as a new
+layout. ``rtl/`` and ``tb/`` stay as released, so ``make`` still rebuilds 1.1
+exactly. The RTL change (``eco/rtl.patch``) and the testbench change
+(``eco/tb.patch``) are applied to a copy in ``build/eco1/src``, and the patched
+RTL is synthesized with the release's script at 7.5 ns, for IHP and for the
+sky130 reference.
+
+What changed is found, not assumed. The equivalence checker compares release
+1.1's synthesized netlist with the patched one (``make eco1-diff``) and names
+the registers whose next state differs and the registers without a partner:
+
+=========================================  ==========================================
+register                                   change
+=========================================  ==========================================
+``u_ahb_regs.hreadyout``                   next state was constant, now the response
+``u_ahb_regs.hresp``                       next state was constant, now the response
+``u_ahb_regs.hrdata[6]``                   ``STATUS`` read gains ``BUS_ERROR``
+``u_ahb_regs.bus_error``                   new
+=========================================  ==========================================
+
+No write enable and no clock gate's enable changed. Release 1.1 already
+dropped narrow and unaligned writes, and an unmapped word selects no register,
+so the write path needs nothing new.
+
+The ECO script (``eco/eco1_*.tcl``) then works on the database in four steps:
+
+1. Netlist. The fan-in cones of those four registers are taken from the
+   patched netlist back to register outputs and input ports (``eco/cones.py``)
+   and copied in under ``eco1_`` names. Each cone input is joined to the
+   register's output, or to the nearest net of the input port's buffer tree.
+   Where such a net already drives eight loads, the fanout limit, a new buffer
+   takes the load nearest the copies and the copies' pins. The old next-state
+   logic is swept back from the changed registers' D pins while it has no
+   other load. The new flop is a scan flop. Its clock pin goes to an ungated
+   leaf of the ``hclk`` tree, because the patched netlist clocks it from
+   ``hclk`` through no clock gate. The register file's gated branch would give
+   it edges only in a write's data phase. It joins chain 7 between the two
+   neighbours on that leaf whose link it lengthens least.
+2. Placement. Cells of the start stay where they are. A new cell goes to the
+   nearest run of free sites that no cell of the start takes and that lies
+   under no Metal1, Via1 or Metal2 of a held net, with one free site on each
+   side. Only the fillers under new cells are removed, and the sites left free
+   next to them get fillers of their own.
+3. Routing. The router loads existing wires but moves them to make way, so in
+   a scratch copy every net that the ECO does not name becomes a special net,
+   whose wires the router leaves alone. The named nets are routed there, and
+   ``eco/splice_routes.py`` puts their routes beside the start's own wiring.
+4. Checks. The spliced layout is read back, checked for placement, antennas,
+   wiring and design rules, and timed on its own extraction. The script stops
+   if a register that the ECO feeds misses setup or hold.
+
+The targets follow from the netlist step, which is fixed by the equivalence
+run's list and the start database, before any placement or routing:
+
+===================================  ========  =============================================
+figure                               target    how it is derived
+===================================  ========  =============================================
+cells added                          192       185 cone gates, the new flop, 6 buffers at
+                                               nets at the fanout limit
+cells removed                        12        the old ``STATUS`` bit-6 read path (11 gates)
+                                               and the tie cell of ``hreadyout`` and ``hresp``
+cells moved or resized               0         existing cells are held
+nets routed again                    290       every net that is new, removed or has other
+                                               pins, the ``hclk`` leaf and chain-7 links
+                                               included
+``clk`` nets changed                 0         the SRAM clock lead and the skew room rest on
+                                               the present ``clk`` tree
+chain 7                              884       one more than release 1.1's 883
+===================================  ========  =============================================
+
+Fillers are not counted in the first two rows. The fillers taken out and put
+in are listed in the run record. Every figure of release 1.1 (slack, skew and
+insertion delay, IR drop and EM margins) is to be met again, and any that
+worsens is given in the run record with its cause.
+
 Memories
 ========
 
