@@ -7,7 +7,7 @@ ECO1_FLOW ?= $(ECO1_BUILD)/flow
 ECO1_HANDOFF = $(ECO1_BUILD)/handoff
 ECO1_CONFIG = signoff/$(DESIGN)_eco1.toml
 
-.PHONY: eco1-layout eco1-tree eco1-bad eco1-handoff eco1-sky130 eco1-own-checks eco1-unit-area eco1-em eco1-ci
+.PHONY: eco1-layout eco1-tree eco1-bad eco1-handoff eco1-sky130 eco1-own-checks eco1-em eco1-ci
 
 # ECO layout
 ECO1_LAYOUT_FILES = fill.def fill.odb synth/$(DESIGN).v reports/scan_chains.txt
@@ -34,7 +34,7 @@ eco1-handoff: eco1-layout
 # too, because the macro map writes doc/macro_map.rst.
 ECO1_TREE = $(ECO1_BUILD)/tree
 ECO1_PATCHED = rtl tb tests design.json
-ECO1_MAPPED = flow handoff sky130 em checks handoff_checks tb unit_area
+ECO1_MAPPED = flow handoff sky130 em checks handoff_checks tb
 ECO1_LINKED = $(filter-out $(ECO1_PATCHED) build doc,$(wildcard *))
 ECO1_IN_TREE = -C $(ECO1_TREE) -o route -o handoff -o synth
 
@@ -69,7 +69,8 @@ eco1-sky130: eco1-tree
 
 # Own checks
 # Every check runs, and the target names the ones that failed. The proofs run in the project
-# itself, on the patched file list, as the ECO's synthesis does.
+# itself, on the patched file list, as the ECO's synthesis does. hreadyout and hresp now change,
+# so the timing models' check takes their arcs as well.
 # $(call eco1_step,name,command)
 eco1_step = echo "eco1: $(1)"; { $(2); } || failed="$$failed $(1)";
 
@@ -89,26 +90,18 @@ eco1-own-checks: eco1-handoff eco1-tree
 		$(MAKE) $(ECO1_ON_LAYOUT) equiv RTL_LIST=$(ECO1_SRC)/files_ihp.f -o handoff -o synth) \
 	$(call eco1_step,handoff-lef,$(MAKE) $(ECO1_IN_TREE) handoff-lef) \
 	$(call eco1_step,handoff-sdc,$(MAKE) $(ECO1_IN_TREE) handoff-sdc) \
-	$(call eco1_step,handoff-liberty,$(MAKE) $(ECO1_IN_TREE) handoff-liberty) \
-	$(call eco1_step,unit-area,$(MAKE) eco1-unit-area) \
+	$(call eco1_step,handoff-liberty,$(MAKE) $(ECO1_IN_TREE) handoff-liberty HANDOFF_CHECK_OUTPUTS="$(HANDOFF_CHECK_OUTPUTS) hreadyout hresp") \
 	$(call eco1_step,em,$(MAKE) $(ECO1_IN_TREE) em-results && $(MAKE) eco1-em) \
 	[ -z "$$failed" ] || { echo "eco1-own-checks failed:$$failed"; exit 1; }; \
 	echo "eco1-own-checks: every check passed"
 
-# Cells and area by unit
-# The generator's own checks judge the ECO layout. The committed table is the release's, so the
-# ECO's differences from it are shown, not judged.
-eco1-unit-area: UNIT_AREA_DEF = $(ECO1_FLOW)/fill.def
-eco1-unit-area: UNIT_AREA_NETLIST = $(ECO1_FLOW)/synth/$(DESIGN).v
-eco1-unit-area: eco1-layout
-	@mkdir -p $(ECO1_BUILD)/unit_area && rm -f $(ECO1_BUILD)/unit_area/unit_area.rst
-	@$(UNIT_AREA) --synth $(UNIT_AREA_NETLIST) --out $(ECO1_BUILD)/unit_area/unit_area.rst
-	@diff doc/unit_area.rst $(ECO1_BUILD)/unit_area/unit_area.rst || true
-	@echo "unit area: $(ECO1_BUILD)/unit_area/unit_area.rst"
+# The table of cells by unit is not made for the ECO: it pairs layout cells with the synthesized
+# netlist by name, and the patched netlist numbers its gates anew, while the layout keeps release
+# 1.1's names. The ECO's own cells are listed by the netlist step instead.
 
 # Power and electromigration
-# The judgement of em on the results that em-results wrote in the tree. As with the unit areas,
-# the tables are compared with the integration notes' only to show the ECO's change.
+# The judgement of em on the results that em-results wrote in the tree. The committed tables are
+# release 1.1's, so the ECO's are compared with them only to show its change.
 eco1-em: EM_BUILD = $(ECO1_BUILD)/em
 eco1-em:
 	$(EM_CHECK) --report $(EM_BUILD)/em_report.txt --tables $(EM_BUILD)/power_em.rst
