@@ -49,14 +49,15 @@ eco1-tree:
 	for item in $(ECO1_PATCHED); do ln -sfn $$source/$$item $(ECO1_TREE)/$$item; done; \
 	for item in $(ECO1_MAPPED); do ln -sfn $$build/$$item $(ECO1_TREE)/build/$$item; done
 
-# The tree must refuse the release's own sources, and the checks a folder without the ECO layout
+# The tree must refuse the release's own sources, and the checks a folder without the ECO layout.
+# The ECO itself is not run for the second case, so that its folder stays empty.
 eco1-bad:
 	@mkdir -p $(ECO1_BUILD)/bad
 	@if $(MAKE) --no-print-directory eco1-tree ECO1_SRC=. ECO1_BUILD=$(ECO1_BUILD)/bad > $(ECO1_BUILD)/bad/tree.log 2>&1; then \
 		echo "the tree took the release's RTL as the patched copy"; exit 1; fi
 	@grep -q '^FAIL \./rtl is the release.s RTL$$' $(ECO1_BUILD)/bad/tree.log || \
 		{ echo "the tree failed for another reason:"; cat $(ECO1_BUILD)/bad/tree.log; exit 1; }
-	@if $(MAKE) --no-print-directory eco1-own-checks ECO1_BUILD=$(ECO1_BUILD)/bad > $(ECO1_BUILD)/bad/layout.log 2>&1; then \
+	@if $(MAKE) --no-print-directory -o eco1 eco1-own-checks ECO1_BUILD=$(ECO1_BUILD)/bad > $(ECO1_BUILD)/bad/layout.log 2>&1; then \
 		echo "the checks ran without an ECO layout"; exit 1; fi
 	@grep -q '^FAIL no $(ECO1_BUILD)/bad/flow/fill.def: run the ECO stage first$$' $(ECO1_BUILD)/bad/layout.log || \
 		{ echo "the checks failed for another reason:"; cat $(ECO1_BUILD)/bad/layout.log; exit 1; }
