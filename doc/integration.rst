@@ -12,7 +12,8 @@ Measured figures name the run they come from. Run 017, ``make signoff``
 from a clean clone of commit ``50c5c98``, built the layout that is handed off
 and signed it off at 120 MHz and at the 133 MHz grade, with its own checks.
 Run 016, at commit ``2dd8c73``, is the power and electromigration analysis of
-the same layout.
+the same layout. Release 1.2 changes that layout by one functional ECO in
+the AHB slave, described in Release 1.2.
 
 Outline and orientation
 =======================
@@ -462,6 +463,58 @@ What the timing models leave out
   in every arc reads hold too well at the next level.
 * The parasitics behind every corner come from the kit's one, nominal
   extraction model.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's routed layout with one functional ECO in the
+AHB slave. The slave now answers transfers to unmapped addresses and writes
+that are not aligned words with the AHB-Lite ERROR response, and it flags
+them in ``STATUS`` bit 6, ``BUS_ERROR`` (*Fusion blender ports*, AHB-Lite
+slave). The existing cells stay where they are and the ``clk`` nets are not
+rerouted, so the SRAM clock lead is that of release 1.1.
+
+The pins, the outline, the abstract LEF and the pin positions are unchanged,
+and so are the constraints and the port budgets. Two things change at the
+block's boundary:
+
+* ``hreadyout`` and ``hresp`` leave the same flip-flops as before, but their
+  D inputs now change. In release 1.1 they were held at 1 and 0, and their
+  clock-to-output arcs in the hand-off Liberty described a constant. Now
+  they describe a real output, which the chip must time against the 6.0 ns
+  output budget of the ``h*`` ports, as it does ``hrdata``. A chip that tied
+  either pin off in its AHB fabric, or declared it constant or false in its
+  constraints, must undo that.
+* Scan chain 7 (``hclk``) is one flip-flop longer, by the new ``BUS_ERROR``
+  flop. Test patterns for release 1.2 must be made from its own hand-off
+  netlist.
+
+Everything else in these notes holds as for release 1.1. Every slack of the
+block is the same to the picosecond in both grades, because the ECO's paths
+run on ``hclk`` and none is near the worst (run 018). The ``hclk`` tree
+gained one sink on an ungated leaf, so its latest arrival at slow is 6 ps
+later (1.011 ns) and its skew 4 ps larger (0.088 ns). The ``clk`` tree, the
+IR drop and the electromigration margins are unchanged, and so are the mean
+arrivals that the chip's roots balance to, to the 10 ps given above.
+
+===========================================  ======================  ======================
+figure (run 018)                             120 MHz                 133 MHz
+===========================================  ======================  ======================
+setup slack, functional, slow                +1.013 ns               +0.180 ns
+hold slack, functional, fast                 +0.061 ns               +0.061 ns
+``hreadyout``, ``hresp`` clock to output,    1.47 ns, 1.38 ns        the same
+slow
+flip-flops in scan chain 7                   884                     884
+===========================================  ======================  ======================
+
+Each release can be rebuilt from its commit. Release 1.1 is commit
+``6a9a14f``, and ``git checkout 6a9a14f && make signoff`` rebuilds its
+database and signs it off. Release 1.0.1 is commit ``588dbad`` and rebuilds
+the same way. In the release 1.2 tree, ``make handoff`` still builds release
+1.1's layout unchanged, ``make eco1`` applies the ECO to it, and ``make
+eco1-handoff`` collects the ECO's views in ``build/eco1/handoff``. The views
+of release 1.2 are those, not the ones in ``build/handoff``. ``make signoff``
+rebuilds both layouts and signs each off at 120 and 133 MHz.
 
 Measured figures
 ================
