@@ -191,8 +191,10 @@ A row whose test does not exist yet says so.
        response hang on ungated ``hclk`` leaves.
      - ``make eco-clock-trace`` (fails on a flop moved to the gated branch,
        ``eco-clock-trace-bad``). Error reads with no write before or after
-       them in the patched testbench, run on the ECO's netlist with its
-       parasitics in the gate-level runs of both ECO configurations.
+       them in the patched testbench, run on the ECO's final netlist in the
+       gate-level runs of both ECO configurations. Those runs have no cell
+       delays, so the new paths' timing on the extracted wires rests on
+       sign-off's timing of the same layout.
    * - DR-19
      - The changed logic was assumed. Had release 1.1 decoded ``haddr[11:2]``
        alone, a word write to 0x00E would write 0x00C, while the patched RTL
