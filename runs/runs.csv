@@ -15,3 +15,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 016-power-em-two-rates,em,,,,,,
 017-release-1.1,signoff,0.180,0.00,0.061,0,0,2422552
 018-eco1,signoff,0.180,0.00,0.061,0,0,2424097
+019-release-1.2,signoff,0.180,0.00,0.061,0,0,2424097

@@ -27,3 +27,31 @@ fusion_blender_133,setup_slack_ns,0.179583
 fusion_blender_133,synth_cells,44246
 fusion_blender_133,timed_endpoints,33887
 fusion_blender_133,wire_length_um,2.75903e+06
+fusion_blender_eco1,bench_cycles_per_kpixel,1353
+fusion_blender_eco1,cell_area_um2,920882
+fusion_blender_eco1,core_area_um2,4.38368e+06
+fusion_blender_eco1,die_area_um2,4.61435e+06
+fusion_blender_eco1,excepted_endpoints,3708
+fusion_blender_eco1,exceptions,16
+fusion_blender_eco1,hold_slack_ns,0.060752
+fusion_blender_eco1,max_delays_ns,48.333
+fusion_blender_eco1,period_ns,8.333
+fusion_blender_eco1,power_mw,63.6446
+fusion_blender_eco1,setup_slack_ns,1.01259
+fusion_blender_eco1,synth_cells,44354
+fusion_blender_eco1,timed_endpoints,33897
+fusion_blender_eco1,wire_length_um,2.77446e+06
+fusion_blender_eco1_133,bench_cycles_per_kpixel,1353
+fusion_blender_eco1_133,cell_area_um2,920882
+fusion_blender_eco1_133,core_area_um2,4.38368e+06
+fusion_blender_eco1_133,die_area_um2,4.61435e+06
+fusion_blender_eco1_133,excepted_endpoints,3708
+fusion_blender_eco1_133,exceptions,16
+fusion_blender_eco1_133,hold_slack_ns,0.060752
+fusion_blender_eco1_133,max_delays_ns,47.5
+fusion_blender_eco1_133,period_ns,7.5
+fusion_blender_eco1_133,power_mw,70.6776
+fusion_blender_eco1_133,setup_slack_ns,0.179583
+fusion_blender_eco1_133,synth_cells,44354
+fusion_blender_eco1_133,timed_endpoints,33897
+fusion_blender_eco1_133,wire_length_um,2.77446e+06
