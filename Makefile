@@ -15,6 +15,7 @@ include checks/activity.mk
 include checks/em.mk
 include eco/eco.mk
 include eco/checks.mk
+include eco/eco2.mk
 include checks/eco.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml

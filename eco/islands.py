@@ -1,0 +1,625 @@
+#!/usr/bin/env python3
+"""Spare-cell islands for release 1.3, derived from the survey of release 1.2's layout.
+
+Every functional flip-flop gets a whole island within the radius. Candidate centres on a grid are
+taken greedily by the flops that they cover, each island is built on free sites near its centre,
+and the coverage is judged again from the island's real centre. Islands that others make
+redundant are dropped. Each spare flop then gets its clock, reset and scan_en taps.
+
+    python3 eco/islands.py --survey DIR --lef CELLS.lef --netlist SYNTH.v --out DIR
+"""
+import argparse
+import collections
+import json
+import math
+import re
+import sys
+
+import numpy
+
+RADIUS = 200.0
+GRID = 20.0
+# Candidates are taken for the flops within this distance of the grid point, so that the built
+# island, whose centre lands near the point, still covers them within RADIUS.
+SELECT_RADIUS = 180.0
+CENTRE_TOLERANCE = 20.0
+ROW_REACH = 10
+X_REACH = 80.0
+# Where the free-site rule leaves no island within the radius (parts of the north channel), the
+# flops get the nearest island that fits, taken at these widening reaches in turn.
+FALLBACK_RADII = (230.0, 260.0, 300.0, 350.0, 400.0)
+
+CONTENTS = [
+    ("sg13g2_sdfrbpq_1", 2, "flop"),
+    ("sg13g2_mux2_1", 1, "mux2"),
+    ("sg13g2_xor2_1", 1, "xor2"),
+    ("sg13g2_xnor2_1", 1, "xnor2"),
+    ("sg13g2_buf_4", 1, "buf4"),
+    ("sg13g2_a21oi_1", 1, "a21oi"),
+    ("sg13g2_o21ai_1", 1, "o21ai"),
+    ("sg13g2_and2_1", 1, "and2"),
+    ("sg13g2_or2_1", 1, "or2"),
+    ("sg13g2_nand2_1", 2, "nand2"),
+    ("sg13g2_nor2_1", 2, "nor2"),
+    ("sg13g2_inv_2", 2, "inv2"),
+    # The clock tap buffer: where no clock net near the island has room late enough for a
+    # direct tap, the spare flops take the clock through it from an earlier net.
+    ("sg13g2_buf_2", 1, "clock_buffer"),
+]
+CLOSEST_REACH = 400.0
+TAP_BUFFER_DELAY = 0.12  # ns at slow for a sg13g2_buf_2 driving two flops over a short wire
+TIE_MASTER = "sg13g2_tielo"
+TIE_PIN = "L_LO"
+TIE_LOADS = 8
+MAX_FANOUT = 8
+
+# Clock tap estimate: added delay = drive resistance x (wire + pin capacitance), the wire taken as
+# the Manhattan distance to the tap net's nearest pin. SC-1's 2.4 ps/fF for a sg13g2_buf_2 at the
+# slow corner scales with the drive; typical and fast follow the tree's own ratio of insertion.
+MAX_SKEW = 0.6
+SKEW_MARGIN = {"slow": 0.035, "typ": 0.025, "fast": 0.02}
+CORNERS = ("slow", "typ", "fast")
+CORNER_SCALE = {"slow": 1.0, "typ": 0.64, "fast": 0.45}
+WIRE_CAP = 0.15e-3  # pF per um, the platform's clock wire
+PIN_CAP = 3e-3  # pF
+BUF2_RESISTANCE = 2.4  # ns per pF at slow
+
+
+def fail(message):
+    print(f"islands: FAIL {message}")
+    sys.exit(1)
+
+
+def read_lef(path):
+    masters = {}
+    text = open(path).read()
+    for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        name, body = match[1], match[2]
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+        pins = re.findall(r"PIN (\S+)\s+DIRECTION (\w+)", body)
+        masters[name] = {
+            "width": float(size[1]),
+            "height": float(size[2]),
+            "inputs": [pin for pin, way in pins if way == "INPUT"],
+            "outputs": [pin for pin, way in pins if way == "OUTPUT"],
+        }
+    return masters
+
+
+def read_survey(folder):
+    rows = []
+    current = None
+    for line in open(f"{folder}/rows.txt"):
+        words = line.split()
+        if not words or words[0] == "#":
+            continue
+        if words[0] == "row":
+            current = {"name": words[1], "x0": int(words[2]), "y0": int(words[3]), "x1": int(words[4]),
+                       "y1": int(words[5]), "site": int(words[6]), "orient": words[7], "blocked": []}
+            rows.append(current)
+        elif words[0] == "blocked":
+            current["blocked"].append((int(words[1]), int(words[2])))
+        else:
+            fail(f"rows.txt: unparsed line '{line.strip()}'")
+    flops = []
+    for line in open(f"{folder}/flops.txt"):
+        words = line.split()
+        if not words or words[0] == "#":
+            continue
+        if words[0] != "flop" or len(words) != 7:
+            fail(f"flops.txt: unparsed line '{line.strip()}'")
+        flops.append({"name": words[1], "master": words[2], "x": int(words[3]), "y": int(words[4]),
+                      "clock_net": words[5], "reset_net": words[6]})
+    leaves, clock_nets, macros = {}, {}, {}
+    for line in open(f"{folder}/leaves.txt"):
+        words = line.split()
+        if not words or words[0] == "#":
+            continue
+        if words[0] == "leaf":
+            leaves[words[1]] = {"domain": words[2], "gated": words[3] == "1"}
+        elif words[0] == "clocknet":
+            arrivals = [tuple(map(float, word.split(","))) for word in words[4:7]]
+            below = [tuple(map(float, word.split(","))) for word in words[7:10]]
+            places = [tuple(map(int, word.split(","))) for word in words[16:]]
+            clock_nets[words[1]] = {
+                "domain": words[2], "fanout": int(words[3]),
+                "arrival": dict(zip(CORNERS, arrivals)), "below": dict(zip(CORNERS, below)),
+                "sinks_below": int(words[10]), "macros_below": int(words[11]), "driver": words[12],
+                "master": words[13],
+                "pins": places + [(int(words[14]), int(words[15]))] if words[13] != "port" else places,
+            }
+        elif words[0] == "macro":
+            macros[words[1]] = dict(zip(CORNERS, map(float, words[2:5])))
+        else:
+            fail(f"leaves.txt: unparsed line '{line.strip()}'")
+    taps = collections.defaultdict(dict)
+    for line in open(f"{folder}/taps.txt"):
+        words = line.split()
+        if not words or words[0] == "#":
+            continue
+        if len(words) < 7:
+            fail(f"taps.txt: unparsed line '{line.strip()}'")
+        places = [tuple(map(int, word.split(","))) for word in words[7:]]
+        driver = [(int(words[5]), int(words[6]))] if words[4] != "port" else []
+        taps[words[0]][words[1]] = {"fanout": int(words[2]), "pins": places + driver}
+    if not rows or not flops or not clock_nets or not taps:
+        fail("the survey is incomplete")
+    return rows, flops, leaves, clock_nets, macros, taps
+
+
+class Sites:
+    """Free sites by row. A site is free if no cell of the start stands on it and no held
+    Metal1, Via1 or Metal2 shape, widened by spacing, crosses it."""
+
+    def __init__(self, rows, dbu):
+        self.rows = sorted(rows, key=lambda row: row["y0"])
+        self.dbu = dbu
+        self.free = []
+        for row in self.rows:
+            count = (row["x1"] - row["x0"]) // row["site"]
+            free = numpy.ones(count, dtype=bool)
+            for x0, x1 in row["blocked"]:
+                first = max(0, (x0 - row["x0"]) // row["site"])
+                last = min(count, -(-(x1 - row["x0"]) // row["site"]))
+                if last > first:
+                    free[first:last] = False
+            self.free.append(free)
+        self.taken = [numpy.zeros(len(free), dtype=bool) for free in self.free]
+        self.row_y = numpy.array([row["y0"] for row in self.rows])
+        self.height = self.rows[0]["y1"] - self.rows[0]["y0"]
+
+    def nearest(self, x, y, width):
+        """The place nearest to (x, y) for a cell of the given width in database units, with one
+        free site each side, as (row index, first site, cost), or None."""
+        centre_row = int(numpy.argmin(abs(self.row_y + self.height / 2 - y)))
+        best = None
+        for index in range(max(0, centre_row - ROW_REACH), min(len(self.rows), centre_row + ROW_REACH + 1)):
+            row = self.rows[index]
+            dy = abs(row["y0"] + self.height / 2 - y)
+            if best is not None and dy >= best[2]:
+                continue
+            sites = -(-width // row["site"])
+            usable = self.free[index] & ~self.taken[index]
+            # A start s is good if sites s-1 .. s+sites are all usable
+            span = sites + 2
+            if len(usable) < span:
+                continue
+            window = numpy.lib.stride_tricks.sliding_window_view(usable, span).all(axis=1)
+            starts = numpy.nonzero(window)[0] + 1
+            if not len(starts):
+                continue
+            centres = row["x0"] + starts * row["site"] + width / 2
+            reach = abs(centres - x) <= X_REACH * self.dbu
+            if not reach.any():
+                continue
+            candidates = starts[reach]
+            costs = abs(centres[reach] - x) + dy
+            pick = int(numpy.argmin(costs))
+            if best is None or costs[pick] < best[2]:
+                best = (index, int(candidates[pick]), float(costs[pick]))
+        return best
+
+    def take(self, index, start, width):
+        sites = -(-width // self.rows[index]["site"])
+        self.taken[index][start:start + sites] = True
+
+    def release(self, index, start, width):
+        sites = -(-width // self.rows[index]["site"])
+        self.taken[index][start:start + sites] = False
+
+
+def build_island(sites, masters, name, x, y, dbu):
+    """Places the spare cells, then the ties beside the inputs that they hold. Returns the
+    island, or None where the cells do not fit near the point."""
+    cells = []
+    placed = []
+
+    def place(cell_name, master, kind, target_x, target_y):
+        width = round(masters[master]["width"] * dbu)
+        spot = sites.nearest(target_x, target_y, width)
+        if spot is None:
+            return False
+        index, start, cost = spot
+        row = sites.rows[index]
+        sites.take(index, start, width)
+        placed.append((index, start, width))
+        cell_x = row["x0"] + start * row["site"]
+        cells.append({
+            "name": cell_name, "master": master, "kind": kind,
+            "x": cell_x / dbu, "y": row["y0"] / dbu, "orient": row["orient"],
+            "width": masters[master]["width"], "height": masters[master]["height"],
+            "centre": [(cell_x + width / 2) / dbu, (row["y0"] + sites.height / 2) / dbu],
+        })
+        return True
+
+    def undo():
+        for spot in placed:
+            sites.release(*spot)
+        return None
+
+    for master, count, label in CONTENTS:
+        for number in range(count):
+            cell_name = f"{name}_{label}_{number}" if count > 1 else f"{name}_{label}"
+            if not place(cell_name, master, "flop" if label == "flop" else "gate", x, y):
+                return undo()
+
+    # Ties: the inputs in order of place, eight to a tie, each tie beside its group
+    inputs = []
+    for cell in sorted(cells, key=lambda cell: (cell["centre"][1], cell["centre"][0])):
+        for pin in masters[cell["master"]]["inputs"]:
+            inputs.append((cell, pin))
+    groups = [inputs[start:start + TIE_LOADS] for start in range(0, len(inputs), TIE_LOADS)]
+    ties = []
+    for number, group in enumerate(groups):
+        group_x = sum(cell["centre"][0] for cell, pin in group) / len(group) * dbu
+        group_y = sum(cell["centre"][1] for cell, pin in group) / len(group) * dbu
+        tie_name = f"{name}_tie_{number}"
+        if not place(tie_name, TIE_MASTER, "tie", group_x, group_y):
+            return undo()
+        ties.append({"net": f"{name}_lo_{number}", "driver": tie_name,
+                     "loads": [f"{cell['name']}/{pin}" for cell, pin in group]})
+
+    centre = [sum(cell["centre"][0] for cell in cells) / len(cells),
+              sum(cell["centre"][1] for cell in cells) / len(cells)]
+    if abs(centre[0] - x / dbu) + abs(centre[1] - y / dbu) > CENTRE_TOLERANCE:
+        return undo()
+    return {"name": name, "centre": centre, "cells": cells, "ties": ties, "spots": placed}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--survey", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the start layout, for the macros")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    masters = read_lef(args.lef)
+    for master, count, label in CONTENTS + [(TIE_MASTER, 1, "tie")]:
+        if master not in masters:
+            fail(f"{master} is not in {args.lef}")
+    rows, flops, leaves, clock_nets, macros, taps = read_survey(args.survey)
+    dbu = 1000
+    header = open(args.def_file).read(4000)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", header)
+    if not units:
+        fail(f"{args.def_file}: no UNITS line")
+    dbu = int(units[1])
+
+    # Macro rows, for the region names
+    macro_boxes = []
+    pattern = re.compile(r"^\s*- (\S+) (RM_IHPSG13_\S+) .*?\( (\d+) (\d+) \) (\S+)")
+    in_components = False
+    for line in open(args.def_file):
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = pattern.match(line)
+            if match:
+                macro_boxes.append((match[1], match[2], int(match[3]) / dbu, int(match[4]) / dbu))
+    if len(macro_boxes) != 10:
+        fail(f"{len(macro_boxes)} SRAMs found in {args.def_file}, not 10")
+    banks = sorted({box[3] for box in macro_boxes if "2P_512x32" in box[1]})
+    if len(banks) != 2:
+        fail(f"bank rows at {banks}, not two")
+    bank_height = 219.77
+    north_channel = (banks[0] + bank_height, banks[1])
+    south_top = max(box[3] for box in macro_boxes if "1P_512x64" in box[1] and "delay" in box[0]) + 191.34
+    south_west_edge = min(box[2] for box in macro_boxes if "delay" in box[0])
+
+    def region(x, y):
+        if north_channel[0] <= y <= north_channel[1]:
+            return "north channel"
+        if y > north_channel[1]:
+            return "north rows"
+        if y >= banks[0]:
+            return "N2 row gaps"
+        if y >= south_top:
+            return "middle band"
+        if x < south_west_edge:
+            return "south-west"
+        return "delay channel"
+
+    # Candidates and the flops that each covers
+    sites = Sites(rows, dbu)
+    flop_x = numpy.array([flop["x"] for flop in flops], dtype=float) / dbu
+    flop_y = numpy.array([flop["y"] for flop in flops], dtype=float) / dbu
+    x0 = min(row["x0"] for row in rows) / dbu
+    x1 = max(row["x1"] for row in rows) / dbu
+    y0 = min(row["y0"] for row in rows) / dbu
+    y1 = max(row["y1"] for row in rows) / dbu
+    grid = [(x, y) for x in numpy.arange(x0 + GRID / 2, x1, GRID) for y in numpy.arange(y0 + GRID / 2, y1, GRID)]
+    grid_x = numpy.array([point[0] for point in grid])
+    grid_y = numpy.array([point[1] for point in grid])
+    cover = (abs(grid_x[:, None] - flop_x[None, :]) + abs(grid_y[:, None] - flop_y[None, :])) <= SELECT_RADIUS
+    print(f"islands: {len(flops)} flip-flops, {len(grid)} candidate centres on a {GRID:.0f} um grid")
+
+    covered = numpy.zeros(len(flops), dtype=bool)
+    failed = numpy.zeros(len(grid), dtype=bool)
+    islands = []
+
+    def grow(select, radius):
+        """Islands for the uncovered flops that the candidates reach at the select distance.
+        A flop counts as covered once an island lies within radius of it."""
+        nonlocal covered
+        reach_of = cover if select == SELECT_RADIUS else \
+            (abs(grid_x[:, None] - flop_x[None, :]) + abs(grid_y[:, None] - flop_y[None, :])) <= select
+        while not covered.all():
+            gain = (reach_of & ~covered[None, :]).sum(axis=1)
+            gain[failed] = 0
+            pick = int(numpy.argmax(gain))
+            if gain[pick] == 0:
+                return
+            name = f"spare_i{len(islands):02d}"
+            island = build_island(sites, masters, name, grid_x[pick] * dbu, grid_y[pick] * dbu, dbu)
+            if island is None:
+                failed[pick] = True
+                continue
+            cx, cy = island["centre"]
+            reach = (abs(flop_x - cx) + abs(flop_y - cy)) <= radius
+            if not (reach & ~covered).any():
+                failed[pick] = True
+                for spot in island["spots"]:
+                    sites.release(*spot)
+                continue
+            covered |= reach
+            island["reach"] = (abs(flop_x - cx) + abs(flop_y - cy)) <= RADIUS
+            islands.append(island)
+
+    grow(SELECT_RADIUS, RADIUS)
+    short = [flops[index]["name"] for index in numpy.nonzero(~covered)[0]]
+    print(f"islands: {len(islands)} islands, {len(short)} flip-flops with no island within {RADIUS:.0f} um that fits")
+    for radius in FALLBACK_RADII:
+        if covered.all():
+            break
+        failed[:] = False
+        grow(radius - (RADIUS - SELECT_RADIUS), radius)
+        print(f"islands: {len(islands)} islands, {int((~covered).sum())} flip-flops with none within {radius:.0f} um")
+    if not covered.all():
+        fail(f"{int((~covered).sum())} flip-flops have no island within {FALLBACK_RADII[-1]:.0f} um")
+
+    # Islands that others make redundant are dropped, the least needed first: an island is
+    # redundant if every flop keeps, without it, an island as near as the radius or as its own
+    # nearest island otherwise.
+    def nearest(exclude=None):
+        centres = numpy.array([island["centre"] for island in islands if island is not exclude])
+        return (abs(flop_x[:, None] - centres[None, :, 0]) + abs(flop_y[:, None] - centres[None, :, 1])).min(axis=1)
+
+    while True:
+        best = numpy.maximum(nearest(), RADIUS)
+        dropped = False
+        for island in sorted(islands, key=lambda island: island["reach"].sum()):
+            if (nearest(island) <= best + 1e-6).all():
+                for spot in island["spots"]:
+                    sites.release(*spot)
+                islands.remove(island)
+                dropped = True
+                break
+        if not dropped:
+            break
+    print(f"islands: {len(islands)} islands after the redundant ones are dropped")
+
+    # Names in order of place, south to north and west to east
+    islands.sort(key=lambda island: (round(island["centre"][1] / 50), island["centre"][0]))
+    for number, island in enumerate(islands):
+        old = island["name"]
+        new = f"spare_i{number:02d}"
+        island["name"] = new
+        for cell in island["cells"]:
+            cell["name"] = new + cell["name"][len(old):]
+        for tie in island["ties"]:
+            tie["net"] = new + tie["net"][len(old):]
+            tie["driver"] = new + tie["driver"][len(old):]
+            tie["loads"] = [new + load[len(old):] for load in tie["loads"]]
+        island["region"] = region(*island["centre"])
+
+    # Distances
+    centres = numpy.array([island["centre"] for island in islands])
+    distance = (abs(flop_x[:, None] - centres[None, :, 0]) + abs(flop_y[:, None] - centres[None, :, 1])).min(axis=1)
+    worst = int(numpy.argmax(distance))
+    in_channel = (flop_y >= north_channel[0]) & (flop_y <= north_channel[1])
+    channel_worst = float(distance[in_channel].max()) if in_channel.any() else 0.0
+
+    # Domains: each flop's clock from its leaf
+    domain_of = {}
+    for flop in flops:
+        leaf = leaves.get(flop["clock_net"])
+        if leaf is None:
+            fail(f"{flop['name']}: clock net {flop['clock_net']} is no leaf of the survey")
+        domain_of[flop["name"]] = leaf["domain"]
+    hclk_x = numpy.array([flop["x"] / dbu for flop in flops if domain_of[flop["name"]] == "hclk"])
+    hclk_y = numpy.array([flop["y"] / dbu for flop in flops if domain_of[flop["name"]] == "hclk"])
+
+    # Skew window of each clock at each corner, registers and SRAM clock pins together
+    window = {}
+    for domain in ("clk", "hclk"):
+        for corner in CORNERS:
+            low = min(net["below"][corner][0] for net in clock_nets.values() if net["domain"] == domain)
+            high = max(net["below"][corner][1] for net in clock_nets.values() if net["domain"] == domain)
+            window[domain, corner] = (low, high)
+
+    def resistance(master, corner):
+        drive = re.search(r"_(\d+)$", master)
+        strength = int(drive[1]) if drive else 1
+        return BUF2_RESISTANCE * 2 / strength * CORNER_SCALE[corner]
+
+    def nearest_pin(pins, x, y):
+        return min(abs(px / dbu - x) + abs(py / dbu - y) for px, py in pins) if pins else math.inf
+
+    load_added = collections.Counter()
+    fanout_used = collections.Counter()
+    delay_added = collections.defaultdict(float)
+
+    def clock_tap(domain, x, y, buffered=False, closest=False):
+        """The nearest clock net with room whose estimate keeps the skew window, or with
+        closest set, the one whose estimate comes nearest to it."""
+        best = None
+        for name, net in clock_nets.items():
+            # The SRAMs' clock branches keep their timing: the grade's 0.3 ns lead rests on them
+            if net["domain"] != domain or net["master"] == "port" or net["macros_below"]:
+                continue
+            if net["fanout"] + fanout_used[name] >= MAX_FANOUT:
+                continue
+            length = nearest_pin(net["pins"], x, y)
+            load = load_added[name] + WIRE_CAP * length + PIN_CAP
+            fits = True
+            estimate = {}
+            for corner in CORNERS:
+                added = resistance(net["master"], corner) * load
+                arrival = net["arrival"][corner][1] + added
+                if buffered:
+                    arrival += TAP_BUFFER_DELAY * CORNER_SCALE[corner]
+                low, high = window[domain, corner]
+                latest = max(high, arrival, net["below"][corner][1] + added)
+                earliest = min(low, arrival)
+                over = latest - earliest - (MAX_SKEW - SKEW_MARGIN[corner])
+                if over > 0:
+                    fits = False
+                estimate[corner] = {"arrival": round(arrival, 3), "added": round(added, 4),
+                                    "skew": round(latest - earliest, 3)}
+            if not fits and not closest:
+                continue
+            if closest and length > CLOSEST_REACH:
+                continue
+            # Close taps first, and among those the ones with the fewest sinks below
+            cost = length + 0.05 * net["sinks_below"]
+            if closest:
+                cost = max(value["skew"] for value in estimate.values())
+            if best is None or cost < best[0]:
+                best = (cost, name, length, load, estimate)
+        return best
+
+    def plain_tap(kind, x, y):
+        best = None
+        for name, net in taps[kind].items():
+            if net["fanout"] + fanout_used[name] >= MAX_FANOUT:
+                continue
+            length = nearest_pin(net["pins"], x, y)
+            if best is None or length < best[1]:
+                best = (name, length)
+        return best
+
+    # Islands with the fewest clock nets in reach choose first
+    def choices(island):
+        x, y = island["centre"]
+        return sum(1 for net in clock_nets.values() if net["domain"] == "clk" and net["fanout"] < MAX_FANOUT
+                   and not net["macros_below"] and net["master"] != "port" and nearest_pin(net["pins"], x, y) < 300)
+
+    tap_lines = []
+    for island in sorted(islands, key=choices):
+        cx, cy = island["centre"]
+        near_hclk = len(hclk_x) and ((abs(hclk_x - cx) + abs(hclk_y - cy)) <= RADIUS).any()
+        island["flops"] = []
+        flop_cells = [cell for cell in island["cells"] if cell["kind"] == "flop"]
+        buffer_cell = next(cell for cell in island["cells"] if cell["name"].endswith("_clock_buffer"))
+        buffer_tap = None
+        for number, cell in enumerate(flop_cells):
+            domain = "hclk" if near_hclk and number == 1 else "clk"
+            x, y = cell["centre"]
+            found = clock_tap(domain, x, y)
+            through = None
+            if found is None and buffer_tap is not None and buffer_tap[0] == domain:
+                found = buffer_tap[1]
+                through = buffer_cell["name"]
+            elif found is None:
+                found = clock_tap(domain, *buffer_cell["centre"], buffered=True)
+                if found is not None:
+                    through = buffer_cell["name"]
+                    buffer_tap = (domain, found)
+                    load_added[found[1]] = found[3]
+                    fanout_used[found[1]] += 1
+            over = found is None
+            if over:
+                found = clock_tap(domain, x, y, closest=True)
+                print(f"islands: {cell['name']}: no {domain} clock net with room keeps the skew window by "
+                      f"estimate; the nearest to it is {found[1]}, {found[2]:.0f} um away")
+            if found is None:
+                fail(f"{cell['name']}: no {domain} clock net with room")
+            cost, clock_net, length, load, estimate = found
+            if through is None:
+                load_added[clock_net] = load
+                fanout_used[clock_net] += 1
+            reset_kind = "reset_clk" if domain == "clk" else "reset_hclk"
+            reset = plain_tap(reset_kind, x, y)
+            scan_enable = plain_tap("scan_en", x, y)
+            if reset is None or scan_enable is None:
+                fail(f"{cell['name']}: no reset or scan_en net with room")
+            fanout_used[reset[0]] += 1
+            fanout_used[scan_enable[0]] += 1
+            island["flops"].append({
+                "name": cell["name"], "domain": domain,
+                "clock_tap": clock_net, "clock_tap_um": round(length, 1),
+                "clock_through": through or "",
+                "clock_estimate_over_window": over,
+                "clock_tap_fanout": clock_nets[clock_net]["fanout"],
+                "reset_tap": reset[0], "reset_tap_um": round(reset[1], 1),
+                "reset_source": "core synchronized reset" if domain == "clk" else "hresetn",
+                "scan_en_tap": scan_enable[0], "scan_en_tap_um": round(scan_enable[1], 1),
+                "estimate": estimate,
+            })
+            tap_lines.append(f"tap {cell['name']} {domain} {clock_net} {reset[0]} {scan_enable[0]} {through or '-'}")
+
+    # The netlist's own mix, for the record
+    counts = collections.Counter(re.findall(r"^\s*(sg13g2_\w+)\s", open(args.netlist).read(), re.M))
+
+    spare_cells = sum(1 for island in islands for cell in island["cells"] if cell["kind"] != "tie")
+    tie_cells = sum(1 for island in islands for cell in island["cells"] if cell["kind"] == "tie")
+    tie_nets = sum(len(island["ties"]) for island in islands)
+    area = sum(cell["width"] * cell["height"] for island in islands for cell in island["cells"])
+    summary = {
+        "islands": len(islands), "spare_cells": spare_cells, "tie_cells": tie_cells, "tie_nets": tie_nets,
+        "cell_area_um2": round(area, 1),
+        "max_distance_um": round(float(distance[worst]), 1), "max_distance_flop": flops[worst]["name"],
+        "north_channel": [round(north_channel[0], 2), round(north_channel[1], 2)],
+        "north_channel_max_distance_um": round(channel_worst, 1),
+        "hclk_spare_flops": sum(1 for island in islands for flop in island["flops"] if flop["domain"] == "hclk"),
+        "clock_taps": len(set(line.split()[3] for line in tap_lines)),
+        "buffered_clock_taps": sum(1 for line in tap_lines if line.split()[6] != "-"),
+        "clock_taps_over_window": [flop["name"] for island in islands for flop in island["flops"]
+                                   if flop["clock_estimate_over_window"]],
+        "largest_clock_tap_um": max(flop["clock_tap_um"] for island in islands for flop in island["flops"]),
+        "largest_reset_tap_um": max(flop["reset_tap_um"] for island in islands for flop in island["flops"]),
+        "largest_scan_en_tap_um": max(flop["scan_en_tap_um"] for island in islands for flop in island["flops"]),
+        "skew_window_ns": {f"{domain} {corner}": [round(value, 3) for value in window[domain, corner]]
+                           for domain, corner in window},
+        "targets": {"cells_added": spare_cells + tie_cells, "cells_removed": 0, "cells_moved": 0,
+                    "cells_resized": 0, "nets_rerouted": tie_nets},
+        "netlist_mix": {master: counts[master] for master, count, label in CONTENTS},
+    }
+    for island in islands:
+        del island["spots"]
+        del island["reach"]
+    result = {
+        "design": "fusion_blender", "radius_um": RADIUS,
+        "contents": {master: count for master, count, label in CONTENTS},
+        "tie_master": TIE_MASTER, "tie_pin": TIE_PIN, "tie_max_loads": TIE_LOADS,
+        "islands": islands, "summary": summary,
+    }
+    with open(f"{args.out}/islands.json", "w") as file:
+        json.dump(result, file, indent=1)
+    with open(f"{args.out}/taps.txt", "w") as file:
+        file.write("# spare flop, domain, clock tap, reset tap, scan_en tap, clock buffer or -\n")
+        file.write("\n".join(sorted(tap_lines)) + "\n")
+
+    # Cells and ties for the layout script, as Tcl data
+    with open(f"{args.out}/islands.tcl", "w") as file:
+        file.write("# Spare cells and tie nets of ECO 2, written by eco/islands.py\n")
+        file.write("set spare_cells {\n")
+        for island in islands:
+            for cell in island["cells"]:
+                file.write(f"    {{{cell['name']} {cell['master']} {round(cell['x'] * dbu)} {round(cell['y'] * dbu)} {cell['orient']}}}\n")
+        file.write("}\nset spare_ties {\n")
+        for island in islands:
+            for tie in island["ties"]:
+                file.write(f"    {{{tie['net']} {tie['driver']} {{{' '.join(tie['loads'])}}}}}\n")
+        file.write("}\n")
+
+    for key, value in summary.items():
+        print(f"islands: {key} {value}")
+
+
+if __name__ == "__main__":
+    main()
