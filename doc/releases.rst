@@ -1,0 +1,254 @@
+===============
+Release history
+===============
+
+The fusion blender is released as one flat hard block on IHP SG13G2 with ten
+SRAM macros. Every release is a commit, and ``make signoff`` in a clean clone
+of that commit, beside the folder that holds the specification's lock,
+rebuilds its layout and signs it off. Below, each release is described as it
+was built, with the runs that signed it off. Run numbers refer to the records
+in ``runs/``, whose table is ``runs/runs.csv``.
+
+Release 1.2
+===========
+
+Release 1.2 is the commit whose message begins "Release 1.2" (``05905c6``).
+It is functional ECO 1 of release 1.1. The AHB slave answers a transfer to an
+unmapped word, or a write that is not an aligned word, with the two-cycle
+ERROR response and flags it in ``STATUS.BUS_ERROR`` (*Fusion blender ports*).
+
+``rtl/`` and ``tb/`` stay as released. The RTL and testbench changes are
+patches in ``eco/``, and ``make eco1`` applies them to a copy, synthesizes the
+patched RTL, has the equivalence checker name the changed logic, and copies
+those cones into release 1.1's filled database. Only the 290 nets that the
+ECO names are routed again, no cell of 1.1 moves, and no ``clk`` wire changes
+(*Design specification*, Functional ECO 1, and run 018). The ECO has its own
+sign-off configurations at both rates (``signoff/fusion_blender_eco1.toml``
+and ``signoff/fusion_blender_eco1_133.toml``), with a ``[frozen]`` table
+against 1.1's layout and its own targets.
+
+The patched RTL synthesizes to 44,354 cells. The ECO adds 192 cells to the
+register file and removes 12, which ``runs/018-eco1-cells.txt`` lists, for
+1,545 um2 more cell area net of the removed cells.
+
+``make signoff`` from a clean clone of commit ``94d1b55``, beside the folder
+that holds the specification's lock, rebuilt release 1.1's layout and the
+ECO's, gave SIGNOFF PASS in all four configurations with the lock check
+passed, and passed every own check on both layouts in 3 hours 33 minutes
+(run 019). ``make test`` in a fresh clone of commit ``e7fba9c`` with an empty
+home passed in 26 minutes 28 seconds. It was run at low priority while a
+sign-off run used 8 of the 15 cores. The commits after ``94d1b55`` change
+only documents, except ``e7fba9c``, which mends the ``eco1-bad`` target that
+``make signoff`` does not run. Nothing is open, so there is no
+``signoff/pending``.
+
+The ECO leaves every slack of release 1.1 as it was (run 018). What changes
+at the block's boundary is given in the *Integration notes* (Release 1.2).
+
+Release 1.1
+===========
+
+Release 1.1 is the commit whose message begins "Release 1.1" (``6a9a14f``).
+It adds the 133 MHz speed grade. The layout is rebuilt at 7.5 ns with each
+SRAM clocked ahead of its capture registers, and that one layout signs off
+both in the specified configuration (``signoff/fusion_blender.toml``,
+8.333 ns) and in the grade's (``signoff/fusion_blender_133.toml``, 7.5 ns).
+
+At 7.5 ns the released layout of 1.0.1 failed only on SRAM reads, by up to
+0.186 ns on six macros, because each macro's clock arrived after its capture
+register (run 014). Each SRAM's clock pins now get a buffer of their own that
+taps the tree higher up, so they arrive about 0.3 ns ahead (run 015). Run 016
+is the power and electromigration analysis of the new layout at both rates.
+The *Design specification* (Speed grades) derives the read floor, and the
+*Integration notes* (Speed grades) list the grade's risks, how each was
+checked, and the worst setup path of each class.
+
+``make signoff`` from a clean clone of commit ``50c5c98``, beside the folder
+that holds the specification's lock, built that layout, gave SIGNOFF PASS in
+both configurations with the lock check passed, and passed every own check,
+``make em`` at both rates included, in 87 minutes 19 seconds (run 017).
+``make test`` in a fresh clone of the same commit with an empty home passed
+in 8 minutes 45 seconds. The release commit adds to ``50c5c98`` only the
+documents' figures from runs 016 and 017, run record 017 with its line in
+``runs/runs.csv``, the record ``runs/signoff.csv`` and the new layout
+picture. Nothing is open, so there is no ``tb/pending``.
+
+Synthesis at 7.5 ns gives 44,246 cells. The table groups the cells of
+release 1.1's layout as the *Design specification* (Size) groups the planned
+44,044, and *Cells and area by unit* gives every row with its instances
+(run 017, commit ``50c5c98``).
+
+=============================================  ======  ==========
+unit (synthesis hierarchy)                      cells  area (um2)
+=============================================  ======  ==========
+dividers: warp, row, statistics, filter        12,780     169,849
+guided filter, divider aside                    7,787     112,497
+frame sequencer, row divider aside              4,961      78,810
+interpolator                                    4,371      67,210
+statistics, divider aside                       2,816      62,484
+register file and register crossing             2,871      78,515
+blend                                           3,408      50,124
+line cache logic                                2,811      44,268
+pixel delay, pixel join, warp stepper           2,195      41,505
+shared logic, reset and top level                 246       2,057
+synthesized standard cells                     44,246     707,319
+scan flip-flop swap (7,362 flip-flops)              0     107,652
+clock tree, the SRAMs' own clock buffers too    1,454      47,536
+timing repair buffers and remapped gates        7,127      53,411
+hold cells                                        668       7,621
+ties, port buffers, antenna diodes              2,592      18,862
+synthesis buffers removed, resizing            -2,477     -22,311
+standard cells in the layout                   53,610     920,090
+ten SRAMs                                          10   1,503,215
+=============================================  ======  ==========
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit ``588dbad``, "Release 1.0.1: power by corner,
+feed-point currents and electromigration of the released layout (run 013)".
+It adds the power and electromigration analysis (``make em``, run 012) to
+release 1.0. Its layout, signed off at 120 MHz only, is that of release 1.0
+(commit ``e9801a1``).
+
+To rebuild it, check out commit ``588dbad`` in a clean clone and run ``make
+signoff``. From a clean clone of commit ``b6e50df`` this gave SIGNOFF PASS
+with the lock check passed, the same ``fill.def`` byte for byte, and every
+own check passed, ``make em`` included, in 48 minutes 56 seconds (run 013).
+``make test`` in a fresh clone of the same commit with an empty home passed
+in 7 minutes 18 seconds.
+
+Runs and commits
+================
+
+Runs 010 to 013 are the 120 MHz releases. The later runs built and signed
+off the 133 MHz grade and the ECO.
+
+=====  ===========  ===============================================================
+run    commit       record
+=====  ===========  ===============================================================
+010    ``1a89bb6``  clock gates at their registers, whole sign-off
+011    ``2ab071e``  ``make signoff`` from a clean clone, release 1.0
+012    ``52b992e``  power by corner, feed-point currents and electromigration
+013    ``b6e50df``  ``make signoff`` from a clean clone, release 1.0.1
+014    ``6ea81d5``  the released layout timed at 7.5 ns (133 MHz)
+015    ``22bb1af``  SRAM clocks ahead of capture, 7.5 ns
+016    ``2dd8c73``  power and electromigration at both rates
+017    ``50c5c98``  ``make signoff`` from a clean clone, release 1.1, 2 grades
+018    ``7f56dad``  functional ECO 1 on release 1.1's filled layout
+019    ``94d1b55``  ``make signoff`` from a clean clone, release 1.2, 4 configurations
+=====  ===========  ===============================================================
+
+Test and sign-off targets
+=========================
+
+``make test`` is the test command, and CI runs it. It runs the model's
+tests, and checks that the committed test cases are what the model writes
+today and that the 133 MHz grade's design files are ``design.json`` and
+``eco/design.json`` with ``clk`` at 7.5 ns. It runs the testbench and its
+mutants through the sign-off command, and the testbench again at 7.5 ns. It
+takes the layout through placement with its constraint and floorplan checks
+(each also seen to fail on a spoiled input), proves the synthesized netlist
+and the hand-off netlist equal to the RTL, and runs the early sign-off on the
+placed design and the four-state run. For release 1.2 it then applies the
+ECO's patches, runs the patched testbench with its coverage and mutants
+through the ECO's configuration, synthesizes the patched RTL and proves it
+equal to that RTL.
+
+``make signoff`` builds the whole block from synthesis through routing, the
+ECO stage and fill to the GDS and the hand-off views (``make handoff``), then
+functional ECO 1 on that layout and its views (``make eco1-handoff``). It
+runs the sign-off command on both layouts, each at 120 MHz and 133 MHz, then
+the project's own checks on release 1.1's layout and the same on the ECO's
+(``make eco1-own-checks``, with the sky130 reference and the proofs of the
+patched RTL). The ECO has two checks of its own. Every net that the ECO does
+not name keeps release 1.1's wiring (``make eco-wiring``), and each new
+flop's clock reaches ``hclk`` through the clock gates that the patched
+netlist has (``make eco-clock-trace``).
+
+The own checks on release 1.1's layout are:
+
+* scan flush through all eight chains
+* clock insertion and skew at every corner
+* TopMetal2, the floorplan and the routed layers
+* the sky130 reference synthesis with its proof and map table
+* the frame comparison of the sky130 reference against the hand-off netlist
+* the four-state run
+* ring capacity at 7 and 10 blocks
+* the hand-off checks (LEF pins, SDC read-back, timing models against own
+  timing) and the hand-off netlist's proof
+* the unit table
+* ``make em``, which gives power by corner, the current of each feed point
+  and the electromigration margins of the supply grid and clock nets at both
+  clock rates, and fails where a figure is over its derated limit
+
+Each own check has a ``-bad`` target that shows it failing on a spoiled
+input. Where sign-off's parasitics show a miss that the flow's extraction did
+not, ``make eco-loop`` runs the ECO stage on them and signs off again.
+``make slack-classes`` lists the setup slack of every endpoint at the slow
+corner and sorts the failing paths by class (SRAM read, SRAM input, fetch
+port, other ports, register to register by unit).
+
+Known weaknesses
+================
+
+The *Integration notes* (Known weaknesses) explain those that concern the
+chip: the hold margin at the fast corner, the single nominal extraction, the
+assumed chip feed with the rules that were not run, the EM assumptions and
+the random cycles of the RTL comparison. The others follow here.
+
+* The ECO's script checks that every register that the ECO feeds meets setup
+  and hold, and stops if one does not, but it has no repair of its own. None
+  was needed (run 018).
+* Six of the ECO's cone inputs met nets at the fanout limit, so a new buffer
+  took one existing load off each. Those six pins of release 1.1 (three
+  gates, the D of ``write_index[2]`` and two scan inputs of chain 7) now see
+  one buffer more, on paths of ``hclk`` with several nanoseconds to spare,
+  and two links of chain 7 pass a buffer.
+* The bench has room for 12 runs, all taken, so the ECO's tests run inside
+  the ``registers`` run (``+test=bus_errors`` runs them alone). The AHB
+  master and the port monitor share one model of the register map, so a
+  misreading of the specification would pass both.
+* The ECO's wiring check compares each net's shapes as written and does not
+  merge them. A route that is only written differently fails, and a changed
+  one never passes.
+* At 133 MHz the SRAM reads pass only because each macro is clocked about
+  0.3 ns ahead of its capture registers. With a balanced tree the kit's read
+  (6.7 to 7.2 ns with the derate) leaves no room at 7.5 ns, so a change to
+  the clock tree must keep that lead (run 015). The lead also sets the early
+  end of the insertion range, which leaves 0.072 ns of the 0.6 ns skew limit
+  at slow.
+* Two mutants of the sign-off's draw survive, registers that are never reset
+  (``coord_y`` of the warp stepper, ``part_target`` of the guided filter),
+  which no port can show (run 017). Run 003 lists the three of the first
+  draw.
+* The own clock-tree check rests on the same single extraction as the SPEF
+  and the timing models.
+
+Folders of the tree
+===================
+
+================  ================================================================
+folder            content
+================  ================================================================
+``doc/``          specification (``plan.rst``), ports and registers
+                  (``interface.rst``), integration notes, design review table,
+                  release history, sky130 to IHP macro map and cells by unit
+                  (both generated)
+``rtl/``          SystemVerilog RTL; per-kit wrappers in ``rtl/ihp/`` and
+                  ``rtl/sky130/``, chosen by ``rtl/files_ihp.f`` or
+                  ``rtl/files_sky130.f``
+``model/``        bit-exact reference model and the case generator
+``tb/``           self-checking testbench and its own make targets
+``tests/``        generated test cases and own harnesses
+``constraints/``  SDC for the modes ``func`` and ``shift``
+``flow/``         one layout script a stage, settings, make rules
+``checks/``       the project's own sign-off scripts
+``eco/``          functional ECO 1: RTL and testbench patches, the ECO's
+                  layout scripts, its design files and make rules
+``signoff/``      sign-off configurations of both grades for release 1.1 and for
+                  its ECO, the parts they share, the specification's limits and
+                  the grade's design file
+``runs/``         run records and the table of runs
+``tools/``        tool-specific scripts and make variables
+================  ================================================================
