@@ -23,10 +23,14 @@ SCAN_FLUSH_MODELS = $(SCAN_FLUSH_BUILD)/models/sg13g2_cells.v tb/sg13g2_slgcp_1.
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
 
+# An island list, given as SPARE_LIST, names spare flops that stay off the chains and out of the count
+SPARE_LIST ?=
+
 # $(call SCAN_FLUSH,netlist,folder)
 SCAN_FLUSH = { [ -f $(1) ] || { echo "FAIL no netlist at $(1)"; false; }; } && mkdir -p $(2) && \
 	python3 checks/scan_flush.py $(SCAN_FLUSH_TABLE) prepare --netlist $(1) \
-		--scan-cells $(call CHECKS_SETTING,[dict values $$scan_twins]) --plusargs $(2)/plusargs && \
+		--scan-cells $(call CHECKS_SETTING,[dict values $$scan_twins]) --plusargs $(2)/plusargs \
+		$(if $(SPARE_LIST),--spares $(SPARE_LIST)) && \
 	printf '%s\n' $(SCAN_FLUSH_MODELS) $(1) tests/scan_flush_tb.sv > $(2)/files.f && \
 	{ start=$$(date +%s); $(call CHECK_SIM_RUN,$(2)/files.f,scan_flush_tb,$(2)/simulation.log,$$(cat $(2)/plusargs)); \
 		echo "simulation: $$(( $$(date +%s) - start )) s, exit $$(cat $(2)/simulation.status)"; } && \

@@ -208,6 +208,32 @@ if {$stage in {placed routed}} {
     set scan_masters [dict values $scan_twins]
     set problems {}
 
+    # Spare flops of an island list, given as SPARE_LIST, stay off the chains
+    set spares {}
+    if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+        if {[catch {
+            package require json
+            set source [open $::env(SPARE_LIST)]
+            set islands [json::json2dict [read $source]]
+            close $source
+            set tie_master [dict get $islands tie_master]
+            set tie_pin [dict get $islands tie_pin]
+            foreach island [dict get $islands islands] {
+                set ties {}
+                foreach tie [dict get $island ties] { dict set ties [dict get $tie net] [dict get $tie driver] }
+                foreach cell [dict get $island cells] {
+                    if {[dict get $cell master] in $scan_masters} {
+                        dict set spares [dict get $cell name] [list [dict get $island name] $ties]
+                    }
+                }
+            }
+        } error]} {
+            puts "FAIL island list $::env(SPARE_LIST): $error"
+            exit 1
+        }
+        puts "island list $::env(SPARE_LIST): [dict size $spares] spare flops"
+    }
+
     # Loads behind buffers, delay cells and the inverter pairs of timing repair, each with the
     # count of inversions on its way
     proc loads_of {net {inversions 0}} {
@@ -284,6 +310,7 @@ if {$stage in {placed routed}} {
         puts [format "chain %s on %-4s %6d flops" $index $clock $length]
     }
     foreach inst [$block getInsts] {
+        if {[dict exists $spares [$inst getName]]} continue
         if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $chained [$inst getName]]} {
             lappend problems "[plain [$inst getName]] is in no chain"
         }
@@ -295,6 +322,49 @@ if {$stage in {placed routed}} {
         lappend problems "the flow asks for chains $scan_chains"
     }
     verdict "eight scan chains, seven on clk and one on hclk" $problems
+
+    if {[info exists islands]} {
+        set problems {}
+        dict for {name entry} $spares {
+            lassign $entry island ties
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { lappend problems "$name is not in the layout"; continue }
+            if {[dict exists $chained $name]} { lappend problems "$name is on chain [dict get $chained $name]" }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm getIoType] ne "INPUT"} {
+                    if {$net eq "NULL"} continue
+                    lappend problems "$name/$pin is connected to [plain [$net getName]]"
+                    foreach load [loads_of $net] {
+                        lassign $load load_inst load_pin
+                        if {$load_pin eq "SCD" && $load_inst ne "port" && [[$load_inst getMaster] getName] in $scan_masters} {
+                            lappend problems "$name is on a chain: its $pin feeds the SCD of [plain [$load_inst getName]]"
+                        }
+                    }
+                    continue
+                }
+                if {$net eq "NULL"} { lappend problems "$name/$pin is on no net"; continue }
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other getIoType] eq "OUTPUT"} {
+                        set driver [list [[$other getInst] getName] [[$other getMTerm] getName] [[[$other getInst] getMaster] getName]]
+                    }
+                }
+                lassign $driver driver_name driver_pin driver_master
+                if {$pin eq "SCD" && $driver_master in $scan_masters} {
+                    lappend problems "$name is on a chain: its SCD is driven by [plain $driver_name]"
+                }
+                set net_name [$net getName]
+                if {![dict exists $ties $net_name] || [dict get $ties $net_name] ne $driver_name ||
+                        $driver_pin ne $tie_pin || $driver_master ne $tie_master} {
+                    lappend problems "$name/$pin is on [plain $net_name], not a tie net of $island"
+                }
+            }
+        }
+        verdict "[dict size $spares] spare flops off the chains, tied low in their islands, outputs open" $problems
+    }
 }
 
 if {$failures} {
