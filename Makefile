@@ -16,20 +16,26 @@ include checks/em.mk
 include eco/eco.mk
 include eco/checks.mk
 include eco/eco2.mk
+include checks/spares.mk
+include eco/eco2_checks.mk
 include checks/eco.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
-# Release 1.1's layout signs off at the specified 120 MHz and at the 133 MHz grade, and so does
-# release 1.2, its functional ECO 1
-SIGNOFF_GRADES = $(DESIGN) $(DESIGN)_133 $(DESIGN)_eco1 $(DESIGN)_eco1_133
+# Release 1.3, ECO 2 with the spare cells, signs off at the specified 120 MHz and at the 133 MHz
+# grade. Releases 1.1 and 1.2 keep their four configurations, run by signoff-1.2.
+SIGNOFF_GRADES = $(DESIGN)_eco2 $(DESIGN)_eco2_133
+SIGNOFF_GRADES_12 = $(DESIGN) $(DESIGN)_133 $(DESIGN)_eco1 $(DESIGN)_eco1_133
 SIGNOFF_JOBS ?= 8
 
 .PHONY: help test ci model-test cases cases-check grade-design-check grade-design-check-bad bench bench-133 xcheck xcheck-bad
 
 help:
 	@echo "make test        the CI run: model, cases, bench, coverage and mutants, flow through placement with its checks"
-	@echo "make signoff     release 1.1 and its ECO 1 (release 1.2) from RTL to GDS, the sign-off command at 120 and 133 MHz on both, and the own checks"
+	@echo "make signoff     release 1.1, its ECO 1 and ECO 2 (release 1.3) from RTL to GDS, the sign-off command at 120 and 133 MHz on release 1.3, and its own checks"
+	@echo "make signoff-1.2 releases 1.1 and 1.2 signed off in their four configurations, with their own checks"
 	@echo "make eco1        functional ECO 1 on release 1.1's filled layout, in build/eco1; make eco1-handoff for its views"
+	@echo "make eco2        ECO 2, the spare-cell islands, on release 1.2's filled layout, in build/eco2; make eco2-handoff for its views"
+	@echo "make eco2-trial  the tap trial: a copy of release 1.3 with every spare flop joined to its taps, checked and not released"
 	@echo "make handoff     the final layout's GDS and views in build/handoff, with their manifest"
 	@echo "make eco-loop    the ECO stage on sign-off's parasitics, then make signoff again"
 	@echo "make em          power by corner, feed-point currents and electromigration of the final layout"
@@ -80,7 +86,7 @@ xcheck-bad:
 	tools/four_state_check.sh --bad
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-.PHONY: handoff signoff signoff-run own-checks eco-loop
+.PHONY: handoff signoff signoff-1.2 signoff-run own-checks eco-loop
 # Each view names the commit it was built from and the run, given as HANDOFF_RUN
 HANDOFF_RUN ?= no run number
 # The 133 MHz grade has functional constraints and timing models of its own, and shares the rest
@@ -94,12 +100,19 @@ handoff: gds views
 
 # Whole sign-off from a clean checkout: layout to GDS and views, the command on what is handed
 # off, and the own checks. Every step runs, and the target fails if any of them did.
-signoff: handoff eco1-handoff
+signoff: handoff eco1-handoff eco2-handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
+	$(MAKE) eco2-own-checks || status=1; \
+	echo "signoff: verdicts in $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)/report.json)"; exit $$status
+
+# Releases 1.1 and 1.2 as they were signed off
+signoff-1.2: handoff eco1-handoff
+	@status=0; \
+	$(MAKE) signoff-run SIGNOFF_GRADES="$(SIGNOFF_GRADES_12)" || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco1-own-checks eco-wiring eco-clock-trace || status=1; \
-	echo "signoff: verdicts in $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)/report.json)"; exit $$status
+	echo "signoff-1.2: verdicts in $(foreach grade,$(SIGNOFF_GRADES_12),build/signoff/$(grade)/report.json)"; exit $$status
 
 # Where sign-off's parasitics show a miss that the flow's extraction did not, the ECO stage
 # runs again on a copy of them, and the block is signed off again
