@@ -740,6 +740,189 @@ in are listed in the run record. Every figure of release 1.1 (slack, skew and
 insertion delay, IR drop and EM margins) is to be met again, and any that
 worsens is given in the run record with its cause.
 
+Spare cells for metal-only changes (release 1.3)
+================================================
+
+The part is built for twenty years, and once its masks are made a fix that
+needs only metal masks keeps the qualified base layers. Such a fix can only
+rewire gates that already sit in the base, and release 1.2 has none: every
+free site holds a filler. Release 1.3 adds islands of spare cells into free
+sites of release 1.2's filled layout, as ECO 2, and changes nothing else. From
+release 1.3 on the base layers are frozen, and any later change is metal-only.
+
+Island contents
+---------------
+
+Every island holds the same 17 spare cells and five tie cells. The mix follows
+the kinds that the synthesized netlist uses most (44,354 cells):
+
+=======================  =====  ======================  ===========================================
+cell                     count  in the netlist          for
+=======================  =====  ======================  ===========================================
+``sg13g2_sdfrbpq_1``     2      7,288 (as dfrbpq_1)     a state bit: the design's scan flop with
+                                                        asynchronous reset
+``sg13g2_nand2_1``       2      3,594                   any small function
+``sg13g2_nor2_1``        2      2,654                   any small function
+``sg13g2_o21ai_1``       1      4,012                   a gate in front of an existing condition
+``sg13g2_a21oi_1``       1      2,186                   a gate in front of an existing condition
+``sg13g2_xnor2_1``       1      2,246                   compare and parity
+``sg13g2_xor2_1``        1      1,297                   compare and parity
+``sg13g2_mux2_1``        1      83                      a select or a hold
+``sg13g2_and2_1``        1      725                     enables
+``sg13g2_or2_1``         1      671                     enables
+``sg13g2_inv_2``         2      164 (5,457 inv_1)       polarity
+``sg13g2_buf_4``         1      69                      drive
+``sg13g2_buf_2``         1      1,201                   the island's clock tap buffer
+``sg13g2_tielo``         5                              holds every spare input low, 8 at most each
+=======================  =====  ======================  ===========================================
+
+We kept the planned mix of 16 logic and state cells, since the netlist's
+leading kinds (``o21ai``, ``nand2``, ``nor2``, ``xnor2``, ``a21oi``) are all in
+it, and added one ``sg13g2_buf_2``. It is the buffer that a spare flop takes
+its clock through where no clock net near the island has room late enough for
+a direct tap (see Taps below). The 39 inputs of an island need five
+``sg13g2_tielo`` cells. No input is held high, so there is no ``sg13g2_tiehi``.
+
+Every spare input is tied low by a tie cell of its own island: D, SCD, SCE,
+CLK and RESET_B of each spare flop, so that its output sits at 0, and every
+gate's inputs. Spare outputs are left open. Spare cells, ties and tie nets are
+named ``spare_iNN_*``, and the fill cells put beside them ``eco2_fill_*``. No
+spare flop is on a scan chain, and no clock pin of one is on a clock tree.
+
+Free sites
+----------
+
+A spare cell goes only on sites that no cell of release 1.2 takes and that no
+held Metal1, Via1 or Metal2 shape crosses, widened by the larger of the two
+layers' spacing (0.21 um), with one free site each side. The rule applies to
+the whole footprint, not only the pins, so a ``sg13g2_sdfrbpq_1`` needs a run of
+37 clear sites. A later metal change can then reach every pin, and the tie
+nets route without moving other wiring. Fillers are removed only under new
+cells, and fill goes into the sites left beside them.
+
+Grid
+----
+
+``make eco2-plan`` derives the islands from release 1.2's layout
+(``eco/eco2_survey.tcl``, ``eco/islands.py``). The survey maps the free sites
+of every row under the rule above and the place of every functional
+flip-flop. Candidate island centres lie on a 20 um grid over the core. They
+are taken greedily by the number of flip-flops within 180 um that still have
+no island, an island is built on the free sites nearest its candidate, and its
+coverage is judged again from its real centre (the mean of its 22 cells'
+centres) with the 200 um limit, Manhattan, cell centre to island centre.
+Islands that others make redundant are then dropped. Nothing else is added.
+
+The derivation gives 65 islands: 34 in the middle band, 13 in the north
+channel, 7 in the south-west, 7 in the delay channel and 4 in the north rows.
+That is 1,105 spare cells and 325 tie cells, 1,430 cells and 20,403 um2, about
+0.5 points of the core's utilization.
+
+Every functional flip-flop has an island within 200 um except 166, in the
+north channel between x = 1545 um and 1910 um and in the gap of row N2 beside
+it. That part of the channel carries the vertical Metal2 of the banks' and
+filter memories' pins, and the survey finds no run of 37 clear sites in it or
+in the N2 gap (the longest are 27 sites). For those flops the planner adds
+islands at the nearest candidates that can be built, farthest flop first, and
+none can be built nearer. The largest distance is 288.1 um, and 262.7 um for
+the flops of the north channel itself. This is open in ``signoff/pending``.
+
+Taps
+----
+
+A spare flop is of use only if metal alone can clock it, reset it and put it
+on a chain. The ``clk`` sinks spread from 1.343 ns (the earliest SRAM clock) to
+1.871 ns at the slow corner, so the skew limit of 0.6 ns leaves 72 ps, and a
+tap that adds wire and a pin to a clock net delays every sink below it.
+Each spare flop therefore gets designated taps before the base freezes:
+
+* a clock tap, a net of its domain's clock tree that no clock gate lies on and
+  that no SRAM clock pin lies below, with room under the fanout limit of 8;
+* a reset tap with room: a net of the core's synchronized reset tree (behind
+  ``u_reset_sync``) for ``clk``, or of the ``hresetn`` tree that the register
+  file's flops take for ``hclk``, which has no synchronizer of its own (DR-6);
+* a ``scan_en`` tap with room.
+
+Only nets of the root's own polarity count. In an island near the register
+file the second spare flop belongs to ``hclk``, elsewhere both belong to
+``clk``.
+
+A clock tap must keep, by estimate, the skew within 0.6 ns less a margin
+(20 ps at slow, 15 ps typical, 10 ps fast) at every corner, with every tap
+chosen before it counted. The estimate adds to the tap net the wire, taken
+as the Manhattan distance to its nearest pin at 0.15 fF/um, and the clock pin.
+The delay that this adds to every sink below the net comes from the driver's
+resistance, which the timer gave as 0.8 ps/fF for a ``sg13g2_buf_4`` leaf and
+4.3 ps/fF for a ``sg13g2_buf_1`` at slow (rounded up to 0.9 and 4.5). The spare
+flop's own arrival adds the wire as a distributed line. The same delay must
+stay within the hold slack of the flops below at the fast corner less 15 ps,
+and within the setup slack of the paths that they launch at 7.5 ns less 50 ps.
+A clock wire over 400 um is not used, since its slew would break the clock
+pin's limit. The two spare flops of an island share a tap net where they can,
+and where no tap fits directly, the flops take the clock through the island's
+``sg13g2_buf_2`` from an earlier net.
+
+Reset and ``scan_en`` taps are the nearest net with room, a net that a
+``sg13g2_buf_1`` drives counting 100 um farther.
+
+Of the 130 spare flops, 103 get a clock tap (8 of them through the island's
+buffer, 11 on ``hclk``), a median of 134 um away and 399 um at most. The 27
+others get none: no clock net with room within 400 um keeps the estimates,
+mostly in the delay channel and the north rows, where the flops behind clock
+gates leave no ungated net near. They keep their clock pins tied, and using
+them would need a new buffer in the base. This is open in ``signoff/pending``
+too. Every spare flop has a reset tap (median 132 um, 522 um at most) and a
+``scan_en`` tap (median 34 um, 161 um at most). No tap is at the fanout limit
+before the joins, so no island needs a second buffer for one.
+
+The island list (``build/eco2/flow/reports/islands.json``) gives each island's
+place, cells, ties and taps, and each spare flop's reset source.
+``reports/taps.txt`` gives the taps alone.
+
+The tap trial
+-------------
+
+Before release, ``make eco2-trial`` joins every spare flop to its designated
+taps in a copy of release 1.3's database (CLK to the clock tap or to the
+island buffer's output, RESET_B and SCE to theirs), routes only the changed
+nets, extracts the copy and runs the own clock-tree check and sign-off's
+slack, clocks, electrical and crossings checks at both rates. The trial is a
+check of the base and is never released.
+
+Building it
+-----------
+
+ECO 2 works as ECO 1 does. The start is release 1.2's filled database
+(``build/eco1/flow/fill.odb``), the one that its sign-off read. ``rtl/``,
+``tb/``, the constraints and the scripts and design files of releases 1.1 and
+1.2 do not change, so the synthesized netlist is release 1.2's.
+
+1. ``eco/eco2_spares.tcl`` makes the cells of the island list on their
+   planned sites, takes out the fillers under them, fills the sites left
+   beside them and connects the tie nets.
+2. ``eco/eco2_route.tcl`` routes the tie nets in a scratch copy in which every
+   other net is special wiring, and ``eco/splice_routes.py`` puts their routes
+   beside release 1.2's wiring, so no ``clk`` or ``hclk`` wire changes.
+3. ``eco/eco2_final.tcl`` reads the spliced layout back, checks placement,
+   antennas, wiring and design rules, checks every island cell against the
+   plan, writes the scan chains and times the layout on its own extraction.
+
+The targets follow from the island plan before the layout run:
+
+===================================  ========  =============================================
+figure                               target    how it is derived
+===================================  ========  =============================================
+cells added                          1,430     65 islands of 17 spare and 5 tie cells
+cells removed, moved or resized      0         every cell of release 1.2 is held
+nets routed again                    325       the tie nets, five an island
+``clk`` and ``hclk`` nets changed    0         the spare flops' clock pins are tied
+scan chains                          as 1.2    no spare flop is on a chain
+===================================  ========  =============================================
+
+Fill cells are not counted. Every figure of release 1.2 is to be met again,
+and any slack, skew or EM figure that worsens is given in the run record with
+its amount and cause.
+
 Memories
 ========
 

@@ -13,6 +13,13 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 check_placement -verbose
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+if {$unconnected} { error "eco2: $unconnected supply pins on no net" }
 check_antennas -report_file $report_dir/eco2_final.antennas.txt
 set faults [check_wiring]
 if {$faults} { error "eco2: $faults wiring faults in the spliced layout" }

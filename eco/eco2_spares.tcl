@@ -42,7 +42,21 @@ foreach inst [$block getInsts] {
     }
 }
 filler_placement -prefix eco2_fill_ $fill_cells
+
+# Supply pins of the new cells. The start was read from DEF by ECO 1's last stage, which keeps
+# no connection rules, so they are given again as the power grid stage gives them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            if {[$iterm getNet] eq "NULL"} { lappend unconnected [$inst getName]/[[$iterm getMTerm] getName] }
+        }
+    }
+}
+if {[llength $unconnected]} { error "[llength $unconnected] supply pins on no net, such as [lindex $unconnected 0]" }
 check_placement -verbose
 
 # Tie nets

@@ -139,8 +139,11 @@ proc root_of {net} {
         foreach iterm [$inst getITerms] {
             if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
         }
-        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] && [llength $inputs] == 1} {
+        if {[regexp {^sg13g2_(buf|dlygate)} $master] && [llength $inputs] == 1} {
             set result [root_of [[lindex $inputs 0] getNet]]
+        } elseif {[regexp {^sg13g2_inv} $master] && [llength $inputs] == 1} {
+            lassign [root_of [[lindex $inputs 0] getNet]] root gated
+            set result [list [expr {[string index $root 0] eq "!" ? [string range $root 1 end] : "!$root"}] $gated]
         } elseif {[$inst findITerm GATE] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
             lassign [root_of [[$inst findITerm CLK] getNet]] root gated
             set result [list $root 1]
@@ -156,20 +159,23 @@ proc place_of {iterm} {
     list $x $y
 }
 
-# Trees: every net from a root through buffers, with its fanout and the places of its pins
+# Trees: every net from a root through buffers and inverters, with its fanout and the places of
+# its pins. Only nets of the root's own polarity are given.
 proc tree_nets {root_net} {
     set found [list $root_net]
-    set queue [list $root_net]
+    set queue [list [list $root_net 0]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net inverted
         set queue [lrange $queue 1 end]
         foreach iterm [loads_of $net] {
             set inst [$iterm getInst]
-            if {![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_(buf|inv)} $master]} continue
+            set parity [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]
             foreach output [$inst getITerms] {
                 if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                    lappend found [$output getNet]
-                    lappend queue [$output getNet]
+                    if {!$parity} { lappend found [$output getNet] }
+                    lappend queue [list [$output getNet] $parity]
                 }
             }
         }
@@ -226,6 +232,11 @@ foreach {domain port} {clk clk hclk hclk} {
         lassign $pair clock_root root
         if {$clock_root ne $port} continue
         if {$domain eq "hclk" && $root ne "hresetn"} continue
+        # A tie cell's net holds the reset pins of flops without a reset
+        set root_net [$block findNet $root]
+        if {$root_net eq "NULL"} continue
+        lassign [driver_of $root_net] kind driver
+        if {$kind eq "cell" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
         if {$count > $best_count} {
             set best $root
             set best_count $count
@@ -245,12 +256,29 @@ foreach corner {slow typ fast} {
     foreach library [concat [dict get $cell_libs $corner] [dict get $macro_libs $corner]] { read_liberty $library }
     read_spef -name $corner $::env(ECO_START_SPEF)
 }
+# Port budgets count from the built tree, as in the flow's later stages
+set clock_tree_built 1
 read_sdc -mode func $func_sdc
 foreach corner {slow typ fast} {
     define_scene $corner -mode func -liberty [concat [dict get $cell_libs $corner] [dict get $macro_libs $corner]] -spef $corner
 }
 set_mode func
 set_propagated_clock [all_clocks]
+
+# Slack of each flop: hold at its D pin and setup through its Q pin, the worst of the corners. A
+# tap that delays a clock net eats the hold slack of the flops below it and the setup slack of
+# the paths that they launch.
+set flop_slack {}
+set file [open $survey_dir/slack.txt w]
+puts $file "# flop hold_at_D setup_from_Q (ns), at the period of CLK_PERIOD_NS"
+foreach inst $flops {
+    set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
+    set hold [get_property [get_pins $name/D] slack_min]
+    set setup [get_property [get_pins $name/Q] slack_max]
+    dict set flop_slack [$inst getName] [list $hold $setup]
+    puts $file "slack [$inst getName] $hold $setup"
+}
+close $file
 
 set leaves {}
 foreach inst $flops {
@@ -347,7 +375,24 @@ foreach clock {clk hclk} {
             set arrivals [lmap sink $below { dict get $sink_latency $corner $sink }]
             lappend downstream [format %.4f,%.4f [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
         }
-        puts $file "clocknet [$net getName] $clock [fanout_of $net] [join $values] [join $downstream] [llength $below] [llength [lsearch -all $below */*]] [lrange [net_line $clock $net] 3 end]"
+        set parent -
+        lassign [driver_of $net] kind driver
+        if {$kind eq "cell"} {
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial] && [$iterm getNet] ne "NULL"} {
+                    set parent [[$iterm getNet] getName]
+                }
+            }
+        }
+        set hold_below 1e9
+        set setup_below 1e9
+        foreach sink $below {
+            if {![dict exists $flop_slack $sink]} continue
+            lassign [dict get $flop_slack $sink] hold setup
+            if {$hold ne "" && $hold < $hold_below} { set hold_below $hold }
+            if {$setup ne "" && $setup < $setup_below} { set setup_below $setup }
+        }
+        puts $file "clocknet [$net getName] $clock [fanout_of $net] [join $values] [join $downstream] [llength $below] [llength [lsearch -all $below */*]] [format %.4f $hold_below] [format %.4f $setup_below] $parent [lrange [net_line $clock $net] 3 end]"
     }
 }
 

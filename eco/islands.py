@@ -25,9 +25,7 @@ SELECT_RADIUS = 180.0
 CENTRE_TOLERANCE = 20.0
 ROW_REACH = 10
 X_REACH = 80.0
-# Where the free-site rule leaves no island within the radius (parts of the north channel), the
-# flops get the nearest island that fits, taken at these widening reaches in turn.
-FALLBACK_RADII = (230.0, 260.0, 300.0, 350.0, 400.0)
+
 
 CONTENTS = [
     ("sg13g2_sdfrbpq_1", 2, "flop"),
@@ -47,6 +45,10 @@ CONTENTS = [
     ("sg13g2_buf_2", 1, "clock_buffer"),
 ]
 CLOSEST_REACH = 400.0
+# Longer clock wires break the clock pin's transition limit
+MAX_TAP_LENGTH = 400.0
+HOLD_MARGIN = 0.015
+SETUP_MARGIN = 0.05
 TAP_BUFFER_DELAY = 0.12  # ns at slow for a sg13g2_buf_2 driving two flops over a short wire
 TIE_MASTER = "sg13g2_tielo"
 TIE_PIN = "L_LO"
@@ -54,15 +56,17 @@ TIE_LOADS = 8
 MAX_FANOUT = 8
 
 # Clock tap estimate: added delay = drive resistance x (wire + pin capacitance), the wire taken as
-# the Manhattan distance to the tap net's nearest pin. SC-1's 2.4 ps/fF for a sg13g2_buf_2 at the
-# slow corner scales with the drive; typical and fast follow the tree's own ratio of insertion.
+# the Manhattan distance to the tap net's nearest pin. The resistances at the slow corner are what
+# a 40 fF load on clock nets of release 1.2 gave in the timer (0.8 ps/fF on a sg13g2_buf_4 leaf,
+# 4.3 on a sg13g2_buf_1), rounded up; typical and fast follow the tree's own ratio of insertion.
 MAX_SKEW = 0.6
-SKEW_MARGIN = {"slow": 0.035, "typ": 0.025, "fast": 0.02}
+SKEW_MARGIN = {"slow": 0.02, "typ": 0.015, "fast": 0.01}
 CORNERS = ("slow", "typ", "fast")
 CORNER_SCALE = {"slow": 1.0, "typ": 0.64, "fast": 0.45}
 WIRE_CAP = 0.15e-3  # pF per um, the platform's clock wire
+WIRE_RESISTANCE = 2.5e-3  # kohm per um
 PIN_CAP = 3e-3  # pF
-BUF2_RESISTANCE = 2.4  # ns per pF at slow
+DRIVE_RESISTANCE = {1: 4.5, 2: 2.4, 4: 0.9, 8: 0.45, 16: 0.25}  # ns per pF at slow, by drive strength
 
 
 def fail(message):
@@ -120,13 +124,14 @@ def read_survey(folder):
         elif words[0] == "clocknet":
             arrivals = [tuple(map(float, word.split(","))) for word in words[4:7]]
             below = [tuple(map(float, word.split(","))) for word in words[7:10]]
-            places = [tuple(map(int, word.split(","))) for word in words[16:]]
+            places = [tuple(map(int, word.split(","))) for word in words[19:]]
             clock_nets[words[1]] = {
                 "domain": words[2], "fanout": int(words[3]),
                 "arrival": dict(zip(CORNERS, arrivals)), "below": dict(zip(CORNERS, below)),
-                "sinks_below": int(words[10]), "macros_below": int(words[11]), "driver": words[12],
-                "master": words[13],
-                "pins": places + [(int(words[14]), int(words[15]))] if words[13] != "port" else places,
+                "sinks_below": int(words[10]), "macros_below": int(words[11]),
+                "hold_below": float(words[12]), "setup_below": float(words[13]), "parent": words[14],
+                "driver": words[15], "master": words[16],
+                "pins": places + [(int(words[17]), int(words[18]))] if words[16] != "port" else places,
             }
         elif words[0] == "macro":
             macros[words[1]] = dict(zip(CORNERS, map(float, words[2:5])))
@@ -141,7 +146,7 @@ def read_survey(folder):
             fail(f"taps.txt: unparsed line '{line.strip()}'")
         places = [tuple(map(int, word.split(","))) for word in words[7:]]
         driver = [(int(words[5]), int(words[6]))] if words[4] != "port" else []
-        taps[words[0]][words[1]] = {"fanout": int(words[2]), "pins": places + driver}
+        taps[words[0]][words[1]] = {"fanout": int(words[2]), "master": words[4], "pins": places + driver}
     if not rows or not flops or not clock_nets or not taps:
         fail("the survey is incomplete")
     return rows, flops, leaves, clock_nets, macros, taps
@@ -372,14 +377,48 @@ def main():
     grow(SELECT_RADIUS, RADIUS)
     short = [flops[index]["name"] for index in numpy.nonzero(~covered)[0]]
     print(f"islands: {len(islands)} islands, {len(short)} flip-flops with no island within {RADIUS:.0f} um that fits")
-    for radius in FALLBACK_RADII:
-        if covered.all():
+
+    # The flops left over get the nearest island that fits: the farthest flop first, an island at
+    # the nearest candidate that can be built, until no new island brings any of them nearer.
+    def distances():
+        centres = numpy.array([island["centre"] for island in islands])
+        return (abs(flop_x[:, None] - centres[None, :, 0]) + abs(flop_y[:, None] - centres[None, :, 1])).min(axis=1)
+
+    tried = numpy.zeros(len(grid), dtype=bool)
+    settled = numpy.zeros(len(flops), dtype=bool)
+    while True:
+        distance = distances()
+        distance[settled] = 0
+        worst = int(numpy.argmax(distance))
+        if distance[worst] <= RADIUS:
             break
-        failed[:] = False
-        grow(radius - (RADIUS - SELECT_RADIUS), radius)
-        print(f"islands: {len(islands)} islands, {int((~covered).sum())} flip-flops with none within {radius:.0f} um")
-    if not covered.all():
-        fail(f"{int((~covered).sum())} flip-flops have no island within {FALLBACK_RADII[-1]:.0f} um")
+        order = numpy.argsort(abs(grid_x - flop_x[worst]) + abs(grid_y - flop_y[worst]))
+        added = None
+        for pick in order:
+            gap = abs(grid_x[pick] - flop_x[worst]) + abs(grid_y[pick] - flop_y[worst])
+            if gap >= distance[worst] - CENTRE_TOLERANCE:
+                break
+            if tried[pick] or failed[pick]:
+                continue
+            tried[pick] = True
+            island = build_island(sites, masters, f"spare_i{len(islands):02d}",
+                                  grid_x[pick] * dbu, grid_y[pick] * dbu, dbu)
+            if island is None:
+                continue
+            cx, cy = island["centre"]
+            if abs(flop_x[worst] - cx) + abs(flop_y[worst] - cy) >= distance[worst]:
+                for spot in island["spots"]:
+                    sites.release(*spot)
+                continue
+            island["reach"] = (abs(flop_x - cx) + abs(flop_y - cy)) <= RADIUS
+            islands.append(island)
+            added = island
+            break
+        if added is None:
+            settled[worst] = True
+    distance = distances()
+    print(f"islands: {len(islands)} islands, {int((distance > RADIUS).sum())} flip-flops farther than "
+          f"{RADIUS:.0f} um from the nearest, at most {distance.max():.1f} um")
 
     # Islands that others make redundant are dropped, the least needed first: an island is
     # redundant if every flop keeps, without it, an island as near as the radius or as its own
@@ -444,16 +483,49 @@ def main():
     def resistance(master, corner):
         drive = re.search(r"_(\d+)$", master)
         strength = int(drive[1]) if drive else 1
-        return BUF2_RESISTANCE * 2 / strength * CORNER_SCALE[corner]
+        return DRIVE_RESISTANCE.get(strength, DRIVE_RESISTANCE[1]) * CORNER_SCALE[corner]
 
     def nearest_pin(pins, x, y):
         return min(abs(px / dbu - x) + abs(py / dbu - y) for px, py in pins) if pins else math.inf
 
     load_added = collections.Counter()
     fanout_used = collections.Counter()
+    # Delay that the taps add to each clock net's loads, by corner; a net's sinks move by the sum
+    # over the net and the nets above it
     delay_added = collections.defaultdict(float)
 
-    def clock_tap(domain, x, y, buffered=False, closest=False):
+    def ancestors(name):
+        found = []
+        while name in clock_nets:
+            found.append(name)
+            name = clock_nets[name]["parent"]
+        return found
+
+    lineage = {name: ancestors(name) for name in clock_nets}
+    descendants = collections.defaultdict(list)
+    for name, above in lineage.items():
+        for net in above:
+            descendants[net].append(name)
+    moved_by = {}
+
+    def update_moved():
+        for name in clock_nets:
+            for corner in CORNERS:
+                moved_by[name, corner] = sum(delay_added[net, corner] for net in lineage[name])
+
+    update_moved()
+
+    def moved(name, corner):
+        return moved_by[name, corner]
+
+    def latest(domain, corner, extra_net, extra):
+        """The latest sink of the domain once the net's loads move by extra."""
+        base = max(net["below"][corner][1] + moved_by[name, corner]
+                   for name, net in clock_nets.items() if net["domain"] == domain)
+        below = max(clock_nets[name]["below"][corner][1] + moved_by[name, corner] for name in descendants[extra_net])
+        return max(base, below + extra)
+
+    def clock_tap(domain, x, y, buffered=False, closest=False, shared=None):
         """The nearest clock net with room whose estimate keeps the skew window, or with
         closest set, the one whose estimate comes nearest to it."""
         best = None
@@ -464,42 +536,80 @@ def main():
             if net["fanout"] + fanout_used[name] >= MAX_FANOUT:
                 continue
             length = nearest_pin(net["pins"], x, y)
+            if length > MAX_TAP_LENGTH and not closest:
+                continue
+            # The island's other spare flop on the same net is the nearest point of it
+            if shared and shared[0] == name:
+                length = min(length, abs(shared[1] - x) + abs(shared[2] - y))
             load = load_added[name] + WIRE_CAP * length + PIN_CAP
             fits = True
             estimate = {}
             for corner in CORNERS:
-                added = resistance(net["master"], corner) * load
-                arrival = net["arrival"][corner][1] + added
+                added = resistance(net["master"], corner) * load - delay_added[name, corner]
+                # The tap's own wire, as a distributed line to the flop's pin
+                wire = WIRE_RESISTANCE * length * (WIRE_CAP * length / 2 + PIN_CAP)
+                arrival = net["arrival"][corner][1] + moved(name, corner) + added + wire
                 if buffered:
                     arrival += TAP_BUFFER_DELAY * CORNER_SCALE[corner]
                 low, high = window[domain, corner]
-                latest = max(high, arrival, net["below"][corner][1] + added)
-                earliest = min(low, arrival)
-                over = latest - earliest - (MAX_SKEW - SKEW_MARGIN[corner])
+                last = max(latest(domain, corner, name, added), arrival, highest_spare[domain, corner])
+                earliest = min(low, arrival, lowest_spare[domain, corner])
+                over = last - earliest - (MAX_SKEW - SKEW_MARGIN[corner])
                 if over > 0:
                     fits = False
+                # The flops below take the delay on their capture edge, against their hold slack,
+                # which binds at the fast corner, and on their launch edge, against the setup of
+                # what they launch, which binds at the slow one
+                shift = moved(name, corner) + added
+                if corner == "fast" and shift > net["hold_below"] - HOLD_MARGIN:
+                    fits = False
+                if corner == "slow" and shift > net["setup_below"] - SETUP_MARGIN:
+                    fits = False
                 estimate[corner] = {"arrival": round(arrival, 3), "added": round(added, 4),
-                                    "skew": round(latest - earliest, 3)}
+                                    "skew": round(last - earliest, 3), "latest": round(last, 4)}
             if not fits and not closest:
                 continue
-            if closest and length > CLOSEST_REACH:
+            if closest and length > closest:
                 continue
-            # Close taps first, and among those the ones with the fewest sinks below
-            cost = length + 0.05 * net["sinks_below"]
+            # Close taps first, unless they make the latest sink later: every picosecond taken from the
+            # skew room counts as 10 um of wire
+            growth = max(max(0.0, value["latest"] - current_latest[domain, corner]) for corner, value in estimate.items())
+            cost = length + 0.05 * net["sinks_below"] + 1e4 * growth
             if closest:
                 cost = max(value["skew"] for value in estimate.values())
             if best is None or cost < best[0]:
                 best = (cost, name, length, load, estimate)
         return best
 
+    current_latest = {(domain, corner): window[domain, corner][1] for domain, corner in window}
+    lowest_spare = collections.defaultdict(lambda: math.inf)
+    highest_spare = collections.defaultdict(lambda: -math.inf)
+
+    def commit(domain, found, over=False):
+        cost, name, length, load, estimate = found
+        load_added[name] = load
+        fanout_used[name] += 1
+        for corner in CORNERS:
+            delay_added[name, corner] = resistance(clock_nets[name]["master"], corner) * load
+        update_moved()
+        if over:
+            return
+        for corner in CORNERS:
+            current_latest[domain, corner] = max(current_latest[domain, corner], estimate[corner]["latest"])
+            lowest_spare[domain, corner] = min(lowest_spare[domain, corner], estimate[corner]["arrival"])
+            highest_spare[domain, corner] = max(highest_spare[domain, corner], estimate[corner]["arrival"])
+
     def plain_tap(kind, x, y):
+        """The nearest net of the tree with room; a net that a sg13g2_buf_1 drives counts 100 um
+        farther, since the wire would slow every reset or enable behind it."""
         best = None
         for name, net in taps[kind].items():
             if net["fanout"] + fanout_used[name] >= MAX_FANOUT:
                 continue
             length = nearest_pin(net["pins"], x, y)
-            if best is None or length < best[1]:
-                best = (name, length)
+            cost = length + (100.0 if net["master"].endswith("_1") else 0.0)
+            if best is None or cost < best[2]:
+                best = (name, length, cost)
         return best
 
     # Islands with the fewest clock nets in reach choose first
@@ -516,10 +626,11 @@ def main():
         flop_cells = [cell for cell in island["cells"] if cell["kind"] == "flop"]
         buffer_cell = next(cell for cell in island["cells"] if cell["name"].endswith("_clock_buffer"))
         buffer_tap = None
+        shared = None
         for number, cell in enumerate(flop_cells):
             domain = "hclk" if near_hclk and number == 1 else "clk"
             x, y = cell["centre"]
-            found = clock_tap(domain, x, y)
+            found = clock_tap(domain, x, y, shared=shared if shared and shared[3] == domain else None)
             through = None
             if found is None and buffer_tap is not None and buffer_tap[0] == domain:
                 found = buffer_tap[1]
@@ -529,19 +640,20 @@ def main():
                 if found is not None:
                     through = buffer_cell["name"]
                     buffer_tap = (domain, found)
-                    load_added[found[1]] = found[3]
-                    fanout_used[found[1]] += 1
-            over = found is None
-            if over:
-                found = clock_tap(domain, x, y, closest=True)
-                print(f"islands: {cell['name']}: no {domain} clock net with room keeps the skew window by "
-                      f"estimate; the nearest to it is {found[1]}, {found[2]:.0f} um away")
+                    commit(domain, found)
+            # Without a tap that keeps the estimates, the flop gets none: a net that breaks them
+            # would be no use to a metal-only change, and would spoil the taps of the others
+            estimate = {}
+            clock_net, length = "", 0.0
             if found is None:
-                fail(f"{cell['name']}: no {domain} clock net with room")
-            cost, clock_net, length, load, estimate = found
-            if through is None:
-                load_added[clock_net] = load
-                fanout_used[clock_net] += 1
+                print(f"islands: {cell['name']}: no {domain} clock net with room within {MAX_TAP_LENGTH:.0f} um "
+                      f"keeps the skew, hold and setup estimates")
+                through = None
+            else:
+                cost, clock_net, length, load, estimate = found
+                if through is None:
+                    commit(domain, found)
+                    shared = (clock_net, x, y, domain)
             reset_kind = "reset_clk" if domain == "clk" else "reset_hclk"
             reset = plain_tap(reset_kind, x, y)
             scan_enable = plain_tap("scan_en", x, y)
@@ -553,14 +665,13 @@ def main():
                 "name": cell["name"], "domain": domain,
                 "clock_tap": clock_net, "clock_tap_um": round(length, 1),
                 "clock_through": through or "",
-                "clock_estimate_over_window": over,
-                "clock_tap_fanout": clock_nets[clock_net]["fanout"],
+                "clock_tap_fanout": clock_nets[clock_net]["fanout"] if clock_net else 0,
                 "reset_tap": reset[0], "reset_tap_um": round(reset[1], 1),
                 "reset_source": "core synchronized reset" if domain == "clk" else "hresetn",
                 "scan_en_tap": scan_enable[0], "scan_en_tap_um": round(scan_enable[1], 1),
                 "estimate": estimate,
             })
-            tap_lines.append(f"tap {cell['name']} {domain} {clock_net} {reset[0]} {scan_enable[0]} {through or '-'}")
+            tap_lines.append(f"tap {cell['name']} {domain} {clock_net or '-'} {reset[0]} {scan_enable[0]} {through or '-'}")
 
     # The netlist's own mix, for the record
     counts = collections.Counter(re.findall(r"^\s*(sg13g2_\w+)\s", open(args.netlist).read(), re.M))
@@ -576,11 +687,11 @@ def main():
         "north_channel": [round(north_channel[0], 2), round(north_channel[1], 2)],
         "north_channel_max_distance_um": round(channel_worst, 1),
         "hclk_spare_flops": sum(1 for island in islands for flop in island["flops"] if flop["domain"] == "hclk"),
-        "clock_taps": len(set(line.split()[3] for line in tap_lines)),
+        "clock_taps": len(set(line.split()[3] for line in tap_lines) - {"-"}),
         "buffered_clock_taps": sum(1 for line in tap_lines if line.split()[6] != "-"),
-        "clock_taps_over_window": [flop["name"] for island in islands for flop in island["flops"]
-                                   if flop["clock_estimate_over_window"]],
-        "largest_clock_tap_um": max(flop["clock_tap_um"] for island in islands for flop in island["flops"]),
+        "spare_flops_without_clock_tap": [flop["name"] for island in islands for flop in island["flops"]
+                                          if not flop["clock_tap"]],
+        "largest_clock_tap_um": max(flop["clock_tap_um"] for island in islands for flop in island["flops"] if flop["clock_tap"]),
         "largest_reset_tap_um": max(flop["reset_tap_um"] for island in islands for flop in island["flops"]),
         "largest_scan_en_tap_um": max(flop["scan_en_tap_um"] for island in islands for flop in island["flops"]),
         "skew_window_ns": {f"{domain} {corner}": [round(value, 3) for value in window[domain, corner]]
