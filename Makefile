@@ -18,6 +18,7 @@ include eco/checks.mk
 include eco/eco2.mk
 include checks/spares.mk
 include eco/eco2_checks.mk
+include eco/trial.mk
 include checks/eco.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
