@@ -906,6 +906,29 @@ def read_pending(path):
     return {key: reason for key, reason in rows.items() if key.startswith(f"{PENDING_NAME}:spares:")}
 
 
+def check_taps(report, design):
+    """Every spare flop of the list names its domain, reset source and taps."""
+    missing, wrong = [], []
+    flops = 0
+    for island in design.islands["islands"]:
+        listed = {cell["name"] for cell in island["cells"] if cell["kind"] == "flop"}
+        entries = {entry["name"]: entry for entry in island.get("flops", [])}
+        if set(entries) != listed:
+            wrong.append(f"{island['name']}: taps listed for {sorted(entries)}, flops {sorted(listed)}")
+        for name, entry in sorted(entries.items()):
+            flops += 1
+            source = {"clk": "core synchronized reset", "hclk": "hresetn"}.get(entry.get("domain"))
+            if source is None or entry.get("reset_source") != source:
+                wrong.append(f"{name}: domain {entry.get('domain')} with reset source {entry.get('reset_source')}")
+            if not entry.get("reset_tap") or not entry.get("scan_en_tap"):
+                wrong.append(f"{name}: no reset or scan_en tap")
+            if not entry.get("clock_tap"):
+                missing.append(f"{name} ({island['region']}) has no clock tap")
+    report.item("every spare flop has a domain, its reset source and reset and scan_en taps", wrong)
+    report.item("every spare flop has a clock tap", missing, f"{flops - len(missing)} of {flops}",
+                f"{PENDING_NAME}:spares:clock_taps")
+
+
 def check(arguments):
     report = Report(read_pending(arguments.pending))
 
@@ -964,6 +987,7 @@ def check(arguments):
     pin_net = check_ties(report, design, final)
     check_footprints(report, design, clearance, dbu)
     check_access(report, design, final.components, pin_net, spacing["Metal1"], dbu)
+    check_taps(report, design)
     for key in sorted(set(report.pending) - report.used):
         report.item(f"pending row {key}", ["no item of this check has that key"])
     return report
