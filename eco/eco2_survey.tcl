@@ -223,6 +223,7 @@ foreach inst $flops {
     set clock_root [lindex [root_of [[$inst findITerm CLK] getNet]] 0]
     dict incr by_root "$clock_root $root"
 }
+set reset_nets {}
 set file [open $survey_dir/taps.txt w]
 puts $file "# kind net fanout driver master x y, then the places x,y of its loads"
 foreach {domain port} {clk clk hclk hclk} {
@@ -244,7 +245,10 @@ foreach {domain port} {clk clk hclk hclk} {
     }
     if {$best eq ""} { error "no reset root for $domain" }
     puts "survey: $domain reset root $best, $best_count flops"
-    foreach net [tree_nets [$block findNet $best]] { puts $file [net_line reset_$domain $net] }
+    foreach net [tree_nets [$block findNet $best]] {
+        puts $file [net_line reset_$domain $net]
+        lappend reset_nets $net
+    }
 }
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 foreach net [tree_nets $scan_enable] { puts $file [net_line scan_en $net] }
@@ -277,6 +281,33 @@ foreach inst $flops {
     set setup [get_property [get_pins $name/Q] slack_max]
     dict set flop_slack [$inst getName] [list $hold $setup]
     puts $file "slack [$inst getName] $hold $setup"
+}
+close $file
+
+# Recovery slack of the flops below each reset net: a tap's wire delays their reset
+set file [open $survey_dir/recovery.txt w]
+puts $file "# reset net, least recovery slack of the flops below it (ns)"
+foreach net $reset_nets {
+    set worst 1e9
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [loads_of $current] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "RESET_B"} {
+                set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
+                set slack [get_property [get_pins $name/RESET_B] slack_max]
+                if {$slack ne "" && $slack < $worst} { set worst $slack }
+            } elseif {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            }
+        }
+    }
+    puts $file "recovery [$net getName] [format %.4f $worst]"
 }
 close $file
 

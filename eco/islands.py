@@ -48,6 +48,9 @@ CLOSEST_REACH = 400.0
 # Longer clock wires break the clock pin's transition limit
 MAX_TAP_LENGTH = 400.0
 HOLD_MARGIN = 0.015
+RECOVERY_MARGIN = 0.3
+# The latest clk sink at slow, against which the flops below a reset net are timed
+LATEST_CLK_SLOW = 1.871
 SETUP_MARGIN = 0.05
 TAP_BUFFER_DELAY = 0.12  # ns at slow for a sg13g2_buf_2 driving two flops over a short wire
 TIE_MASTER = "sg13g2_tielo"
@@ -60,13 +63,18 @@ MAX_FANOUT = 8
 # a 40 fF load on clock nets of release 1.2 gave in the timer (0.8 ps/fF on a sg13g2_buf_4 leaf,
 # 4.3 on a sg13g2_buf_1), rounded up; typical and fast follow the tree's own ratio of insertion.
 MAX_SKEW = 0.6
-SKEW_MARGIN = {"slow": 0.02, "typ": 0.015, "fast": 0.01}
+SKEW_MARGIN = {"slow": 0.045, "typ": 0.03, "fast": 0.02}
 CORNERS = ("slow", "typ", "fast")
 CORNER_SCALE = {"slow": 1.0, "typ": 0.64, "fast": 0.45}
 WIRE_CAP = 0.15e-3  # pF per um, the platform's clock wire
 WIRE_RESISTANCE = 2.5e-3  # kohm per um
 PIN_CAP = 3e-3  # pF
 DRIVE_RESISTANCE = {1: 4.5, 2: 2.4, 4: 0.9, 8: 0.45, 16: 0.25}  # ns per pF at slow, by drive strength
+# The first trial's sinks moved about twice as far as these resistances give, since the slower
+# edge on a loaded net also slows every buffer below it
+SLEW_FACTOR = 2.0
+# Load that the taps may add to one clock net
+MAX_ADDED_LOAD = 0.04  # pF
 
 
 def fail(message):
@@ -147,6 +155,17 @@ def read_survey(folder):
         places = [tuple(map(int, word.split(","))) for word in words[7:]]
         driver = [(int(words[5]), int(words[6]))] if words[4] != "port" else []
         taps[words[0]][words[1]] = {"fanout": int(words[2]), "master": words[4], "pins": places + driver}
+    for line in open(f"{folder}/recovery.txt"):
+        words = line.split()
+        if not words or words[0] == "#":
+            continue
+        if words[0] != "recovery" or len(words) != 3:
+            fail(f"recovery.txt: unparsed line '{line.strip()}'")
+        for kind in ("reset_clk", "reset_hclk"):
+            if words[1] in taps[kind]:
+                taps[kind][words[1]]["recovery"] = float(words[2])
+    if any("recovery" not in net for kind in ("reset_clk", "reset_hclk") for net in taps[kind].values()):
+        fail("recovery.txt misses reset nets of taps.txt")
     if not rows or not flops or not clock_nets or not taps:
         fail("the survey is incomplete")
     return rows, flops, leaves, clock_nets, macros, taps
@@ -483,7 +502,7 @@ def main():
     def resistance(master, corner):
         drive = re.search(r"_(\d+)$", master)
         strength = int(drive[1]) if drive else 1
-        return DRIVE_RESISTANCE.get(strength, DRIVE_RESISTANCE[1]) * CORNER_SCALE[corner]
+        return DRIVE_RESISTANCE.get(strength, DRIVE_RESISTANCE[1]) * CORNER_SCALE[corner] * SLEW_FACTOR
 
     def nearest_pin(pins, x, y):
         return min(abs(px / dbu - x) + abs(py / dbu - y) for px, py in pins) if pins else math.inf
@@ -542,6 +561,8 @@ def main():
             if shared and shared[0] == name:
                 length = min(length, abs(shared[1] - x) + abs(shared[2] - y))
             load = load_added[name] + WIRE_CAP * length + PIN_CAP
+            if load > MAX_ADDED_LOAD and not closest:
+                continue
             fits = True
             estimate = {}
             for corner in CORNERS:
@@ -599,14 +620,27 @@ def main():
             lowest_spare[domain, corner] = min(lowest_spare[domain, corner], estimate[corner]["arrival"])
             highest_spare[domain, corner] = max(highest_spare[domain, corner], estimate[corner]["arrival"])
 
-    def plain_tap(kind, x, y):
-        """The nearest net of the tree with room; a net that a sg13g2_buf_1 drives counts 100 um
-        farther, since the wire would slow every reset or enable behind it."""
+    def plain_tap(kind, x, y, clock_arrival=None):
+        """The nearest net of the tree with room, not the port's own net; a net that a
+        sg13g2_buf_1 drives counts 100 um farther. A reset tap must keep the recovery of the
+        flops below it and of the spare flop, whose clock may come earlier than theirs."""
         best = None
         for name, net in taps[kind].items():
-            if net["fanout"] + fanout_used[name] >= MAX_FANOUT:
+            if net["fanout"] + fanout_used[name] >= MAX_FANOUT or net["master"] == "port":
                 continue
             length = nearest_pin(net["pins"], x, y)
+            if length > MAX_TAP_LENGTH:
+                continue
+            if "recovery" in net:
+                # One spare flop a reset net: the second trial's recovery misses came from six
+                # spare flops on one weakly driven net deep in the core's reset tree
+                if fanout_used[name]:
+                    continue
+                load = WIRE_CAP * length + PIN_CAP
+                delay = DRIVE_RESISTANCE[1] * SLEW_FACTOR * load + WIRE_RESISTANCE * length * (WIRE_CAP * length / 2 + PIN_CAP)
+                early = max(0.0, LATEST_CLK_SLOW - clock_arrival) if clock_arrival else 0.0
+                if net["recovery"] - delay - early < RECOVERY_MARGIN:
+                    continue
             cost = length + (100.0 if net["master"].endswith("_1") else 0.0)
             if best is None or cost < best[2]:
                 best = (name, length, cost)
@@ -655,11 +689,16 @@ def main():
                     commit(domain, found)
                     shared = (clock_net, x, y, domain)
             reset_kind = "reset_clk" if domain == "clk" else "reset_hclk"
-            reset = plain_tap(reset_kind, x, y)
+            reset = plain_tap(reset_kind, x, y, estimate["slow"]["arrival"] if estimate else None)
             scan_enable = plain_tap("scan_en", x, y)
-            if reset is None or scan_enable is None:
-                fail(f"{cell['name']}: no reset or scan_en net with room")
-            fanout_used[reset[0]] += 1
+            if scan_enable is None:
+                fail(f"{cell['name']}: no scan_en net with room within {MAX_TAP_LENGTH:.0f} um")
+            if reset is None:
+                print(f"islands: {cell['name']}: no {reset_kind} net with room within {MAX_TAP_LENGTH:.0f} um "
+                      f"keeps the recovery estimate")
+                reset = ("", 0.0, 0.0)
+            else:
+                fanout_used[reset[0]] += 1
             fanout_used[scan_enable[0]] += 1
             island["flops"].append({
                 "name": cell["name"], "domain": domain,
@@ -671,7 +710,7 @@ def main():
                 "scan_en_tap": scan_enable[0], "scan_en_tap_um": round(scan_enable[1], 1),
                 "estimate": estimate,
             })
-            tap_lines.append(f"tap {cell['name']} {domain} {clock_net or '-'} {reset[0]} {scan_enable[0]} {through or '-'}")
+            tap_lines.append(f"tap {cell['name']} {domain} {clock_net or '-'} {reset[0] or '-'} {scan_enable[0]} {through or '-'}")
 
     # The netlist's own mix, for the record
     counts = collections.Counter(re.findall(r"^\s*(sg13g2_\w+)\s", open(args.netlist).read(), re.M))
@@ -693,6 +732,8 @@ def main():
                                           if not flop["clock_tap"]],
         "largest_clock_tap_um": max(flop["clock_tap_um"] for island in islands for flop in island["flops"] if flop["clock_tap"]),
         "largest_reset_tap_um": max(flop["reset_tap_um"] for island in islands for flop in island["flops"]),
+        "spare_flops_without_reset_tap": [flop["name"] for island in islands for flop in island["flops"]
+                                          if not flop["reset_tap"]],
         "largest_scan_en_tap_um": max(flop["scan_en_tap_um"] for island in islands for flop in island["flops"]),
         "skew_window_ns": {f"{domain} {corner}": [round(value, 3) for value in window[domain, corner]]
                            for domain, corner in window},
