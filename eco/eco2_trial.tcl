@@ -109,8 +109,6 @@ foreach inst [$block getInsts] {
     set domain [lindex [source_of [$clock getNet]] 0]
     if {$domain ni {clk hclk}} continue
     foreach {pin kind} $tap_pins {
-        # A flop that the plan gives no clock tap keeps its clock pin tied
-        if {$kind eq "clock" && [dict get $tap clock] eq "-"} continue
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set source [lrange [source_of [$iterm getNet]] 0 1]
@@ -166,8 +164,8 @@ dict for {name tap} $taps {
         continue
     }
     foreach {pin kind} $tap_pins {
-        # A flop that the plan gives no clock tap keeps its clock pin tied
-        if {$kind eq "clock" && [dict get $tap clock] eq "-"} continue
+        # A pin that the plan gives no tap stays tied
+        if {[dict get $tap $kind] eq "-"} continue
         set iterm [$inst findITerm $pin]
         if {![on_tie $iterm]} {
             lappend problems "$name/$pin is not on a tie net"
@@ -302,6 +300,28 @@ puts "trial: $held nets held"
 
 global_route
 detailed_route -output_drc $report_dir/trial_route.drc.rpt
+
+# The router can leave a ring in a net that lost pins. Such nets, tie nets aside, are found one at a time, with
+# every other routed net marked special for the check, lose their wires and are routed again.
+proc faulty_nets {names} {
+    set found {}
+    foreach name $names { [$::block findNet $name] setSpecial }
+    foreach name $names {
+        set net [$::block findNet $name]
+        $net clearSpecial
+        if {[check_wiring] > 0} { lappend found $name }
+        $net setSpecial
+    }
+    foreach name $names { [$::block findNet $name] clearSpecial }
+    return $found
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set faulty [faulty_nets [lsearch -all -inline -not -glob [dict keys $named] spare_i*_lo_*]]
+    if {![llength $faulty]} break
+    puts "trial: routing round $round left wiring faults on [join $faulty {, }]; they are routed again"
+    foreach name $faulty { odb::dbWire_destroy [[$block findNet $name] getWire] }
+    detailed_route -output_drc $report_dir/trial_route.drc.rpt
+}
 
 # The scratch copy gives only the named nets' routes; the held nets' wiring comes from the join
 foreach net [$block getNets] {
