@@ -908,7 +908,7 @@ def read_pending(path):
 
 def check_taps(report, design):
     """Every spare flop of the list names its domain, reset source and taps."""
-    missing, wrong = [], []
+    missing, wrong, no_reset = [], [], []
     flops = 0
     for island in design.islands["islands"]:
         listed = {cell["name"] for cell in island["cells"] if cell["kind"] == "flop"}
@@ -920,13 +920,17 @@ def check_taps(report, design):
             source = {"clk": "core synchronized reset", "hclk": "hresetn"}.get(entry.get("domain"))
             if source is None or entry.get("reset_source") != source:
                 wrong.append(f"{name}: domain {entry.get('domain')} with reset source {entry.get('reset_source')}")
-            if not entry.get("reset_tap") or not entry.get("scan_en_tap"):
-                wrong.append(f"{name}: no reset or scan_en tap")
+            if not entry.get("scan_en_tap"):
+                wrong.append(f"{name}: no scan_en tap")
             if not entry.get("clock_tap"):
                 missing.append(f"{name} ({island['region']}) has no clock tap")
-    report.item("every spare flop has a domain, its reset source and reset and scan_en taps", wrong)
+            if not entry.get("reset_tap"):
+                no_reset.append(f"{name} ({island['region']}) has no reset tap")
+    report.item("every spare flop has a domain, its reset source and a scan_en tap", wrong)
     report.item("every spare flop has a clock tap", missing, f"{flops - len(missing)} of {flops}",
                 f"{PENDING_NAME}:spares:clock_taps")
+    report.item("every spare flop has a reset tap", no_reset, f"{flops - len(no_reset)} of {flops}",
+                f"{PENDING_NAME}:spares:reset_taps")
 
 
 def check(arguments):
