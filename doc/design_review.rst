@@ -11,7 +11,10 @@ released layout timed at 7.5 ns (run 014). Functional ECO 1 (release 1.2) was
 reviewed by a reviewer who had no part in its plan, from the requirements, the
 plan and release 1.1 as built, and added DR-18 to DR-21. Its ERROR sequence
 held in every case tried; all four faults lie in how the change reaches the
-layout. Each row gives the failing case,
+layout. The spare cells of release 1.3 were reviewed in the same way, from the
+requirements, the plan with its section on the spare cells, releases 1.1 and
+1.2 as built and the sign-off command's help, and added DR-22 to DR-25. Each
+row gives the failing case,
 the fix that went into the specification, and the test or run that covers it.
 A row whose test does not exist yet says so.
 
@@ -230,3 +233,68 @@ A row whose test does not exist yet says so.
        read. Fillers are removed only under new cells.
      - ``[frozen]`` figures of both ECO configurations against the ECO's
        targets. The run record lists every added and removed cell.
+   * - DR-22
+     - A spare flop that metal alone cannot clock. The ``clk`` sinks arrive
+       from 1.343 ns to 1.871 ns at slow, so none may arrive after 1.943 ns.
+       A later change that joins a spare flop 200 um away to the nearest
+       ungated leaf, driven by a ``sg13g2_buf_2`` at 1.871 ns, adds about
+       32 fF and moves that leaf's sinks to about 1.95 ns. A leaf at 8 sinks
+       takes no ninth, and metal cannot add a buffer. Reset and ``scan_en``
+       trees are held to the same fanout limit.
+     - high
+     - Each spare flop gets designated clock, reset and ``scan_en`` taps
+       before the base freezes, on nets with room under the fanout limit,
+       with the clock tap's delay on every sink below it counted against the
+       skew, hold and setup room at every corner; each island holds a
+       ``sg13g2_buf_2`` for a tap that needs one. A spare flop without a tap
+       that keeps them gets none, and the count is an open item.
+     - ``make eco2-trial``: a copy of release 1.3 with every spare flop
+       joined to its taps, extracted, through the own clock-tree check and
+       sign-off's slack, clocks, electrical and crossings checks at both
+       rates. The first plan's taps failed it (run 020). ``spare-islands``
+       lists the flops without a clock tap.
+   * - DR-23
+     - ``sg13g2_sdfrbpq_1`` is a scan master. The scan flush counts every
+       instance of the masters and stops when the count differs from the
+       chains' total; the floorplan check reports each scan flop on no chain;
+       sign-off's frozen clock-tree comparison counts every added cell with a
+       clock pin. ``make signoff`` would fail on every run.
+     - medium
+     - Spare cells carry the prefix ``spare_`` and the ECO writes their list.
+       On release 1.3's layout both scan checks exclude exactly the listed
+       flops and fail if one is on a chain, has an input off its tie nets or
+       an output connected. The spare flops are under ``except`` in
+       ``[frozen]`` with the reason.
+     - ``make spare-scan`` passes on release 1.3; ``make spare-scan-bad``
+       fails with a list that leaves one spare flop off and with a spare flop
+       spliced into a chain. ``[frozen]`` of both release 1.3
+       configurations; ``spare-islands-bad`` fails on a list without one
+       flop.
+   * - DR-24
+     - Free sites judged by the pins only. A ``sg13g2_sdfrbpq_1`` is 16.8 um
+       wide with Metal1 obstructions over most of it, so a held Metal1 wire
+       between its pins passes a pin rule and shorts with the cell, and the
+       held net may not move. ECO 1's first placement failed this way with
+       227 violations.
+     - medium
+     - The ECO 1 placer's rule on the whole footprint: no held Metal1, Via1
+       or Metal2 shape over any site, widened by spacing, one free site each
+       side (37 clear sites for a spare flop). The grid is derived under it.
+     - ``make spare-islands`` checks every footprint against the held
+       wiring and every spare pin for an access point (``spare-islands-bad``
+       fails on a Metal2 segment drawn across a spare flop). Tie-net routing
+       with no violation, sign-off's routing and DRC. The north channel's
+       distance is in the island plan and ``signoff/pending``: the rule
+       leaves no 37-site run in the channel's middle.
+   * - DR-25
+     - No synchronized reset on ``hclk``. Joining an AHB-side spare flop to
+       "its domain's synchronized reset" would give it the core's reset:
+       ``rst_n`` alone would clear it, ``hresetn`` alone would not, and its
+       release would cross from ``clk`` unsynchronized.
+     - low
+     - Each domain's reset as the netlist gives it: the core's synchronized
+       reset for ``clk``, the ``hresetn`` tree of the register file's flops
+       for ``hclk``. The island list records each spare flop's reset source.
+     - In the tap trial, sign-off's crossings check at both rates with 11
+       spare flops joined on ``hclk`` and ``hresetn``. ``spare-islands``
+       checks each flop's domain against its reset source.

@@ -13,7 +13,8 @@ from a clean clone of commit ``50c5c98``, built the layout that is handed off
 and signed it off at 120 MHz and at the 133 MHz grade, with its own checks.
 Run 016, at commit ``2dd8c73``, is the power and electromigration analysis of
 the same layout. Release 1.2 changes that layout by one functional ECO in
-the AHB slave, described in Release 1.2.
+the AHB slave, described in Release 1.2, and release 1.3 adds spare cells to
+it, described in Release 1.3: spare cells.
 
 Outline and orientation
 =======================
@@ -515,6 +516,111 @@ the same way. In the release 1.2 tree, ``make handoff`` still builds release
 eco1-handoff`` collects the ECO's views in ``build/eco1/handoff``. The views
 of release 1.2 are those, not the ones in ``build/handoff``. ``make signoff``
 rebuilds both layouts and signs each off at 120 and 133 MHz.
+
+Release 1.3: spare cells
+========================
+
+Release 1.3 is release 1.2's layout with 65 islands of spare cells in free
+sites, for fixes that need only metal masks once the base layers are made.
+Nothing else changes: no cell of release 1.2 moves, no net but the spare
+cells' tie nets is routed again, and no ``clk`` or ``hclk`` wire changes. The
+pins, the outline, the abstract LEF, the constraints and the timing models
+are those of release 1.2. The netlist, DEF, GDS and SPEF hold the spares.
+From release 1.3 on, the base layers are frozen, and any change is
+metal-only.
+
+Where the islands are
+---------------------
+
+The islands lie over the standard-cell regions: 34 in the middle band, 13 in
+the north channel, 7 in the south-west, 7 in the delay channel and 4 in the
+north rows' gaps. Each island is about 40 um across. The island list
+(``build/eco2/flow/reports/islands.json``, made by ``make eco2``) gives every
+island's centre, its cells with their places, its tie nets and the taps of
+its spare flops. Every functional flip-flop has an island within 200 um,
+Manhattan, except 166 flops in the middle of the north channel, whose
+nearest island is up to 288 um away (*Fusion blender: design
+specification*, Spare cells for metal-only changes).
+
+Each island holds:
+
+=======================  =====  ==========================================
+cell                     count  name
+=======================  =====  ==========================================
+``sg13g2_sdfrbpq_1``     2      ``spare_iNN_flop_0``, ``_flop_1``
+``sg13g2_nand2_1``       2      ``spare_iNN_nand2_0``, ``_1``
+``sg13g2_nor2_1``        2      ``spare_iNN_nor2_0``, ``_1``
+``sg13g2_inv_2``         2      ``spare_iNN_inv2_0``, ``_1``
+``sg13g2_a21oi_1``       1      ``spare_iNN_a21oi``
+``sg13g2_o21ai_1``       1      ``spare_iNN_o21ai``
+``sg13g2_mux2_1``        1      ``spare_iNN_mux2``
+``sg13g2_xor2_1``        1      ``spare_iNN_xor2``
+``sg13g2_xnor2_1``       1      ``spare_iNN_xnor2``
+``sg13g2_and2_1``        1      ``spare_iNN_and2``
+``sg13g2_or2_1``         1      ``spare_iNN_or2``
+``sg13g2_buf_4``         1      ``spare_iNN_buf4``
+``sg13g2_buf_2``         1      ``spare_iNN_clock_buffer``
+``sg13g2_tielo``         5      ``spare_iNN_tie_0`` to ``_4``
+=======================  =====  ==========================================
+
+Tie scheme
+----------
+
+Every input of every spare cell is tied low by a ``sg13g2_tielo`` of its own
+island, through the nets ``spare_iNN_lo_0`` to ``_4``, at most 8 inputs a
+tie. A spare flop has D, SCD, SCE, CLK and RESET_B low, so it is held in
+reset and its Q sits at 0. Every spare output is open. No spare flop is on a
+scan chain, and no spare clock pin is on a clock tree, so the chains, the
+clock trees and the test patterns are those of release 1.2.
+
+Taps
+----
+
+A spare flop needs a clock, a reset and ``scan_en``, and metal cannot add a
+buffer. Each spare flop therefore has designated taps, chosen before the base
+froze, listed in the island list and in ``build/eco2/flow/reports/taps.txt``:
+
+* the clock tap, a net of its domain's clock tree with room under the
+  fanout limit of 8 and no clock gate above it, or the output of its island's
+  ``spare_iNN_clock_buffer`` whose input joins such a net;
+* the reset tap, a net of the core's synchronized reset tree for ``clk``, or
+  of the ``hresetn`` tree for ``hclk``;
+* the ``scan_en`` tap.
+
+The taps were chosen so that all of them together keep the skew within
+0.6 ns, hold at fast and setup and recovery at 7.5 ns, by estimate, and the
+tap trial checked them joined. 56 spare flops on 34 islands have all three
+taps, 6 of them on ``hclk``. The other 74 lack a clock tap or a reset tap:
+they can serve only once a new base adds a buffer, or as a constant 0.
+The 1,040 spare gates need no tap.
+
+A metal-only change
+-------------------
+
+To use a spare gate, cut its inputs off the island's tie net and route them
+and its output to the logic. To use a spare flop:
+
+1. Cut D, SCD, SCE, CLK and RESET_B off the tie nets. Join D to the new
+   logic.
+2. Join CLK to the designated clock tap (or the island buffer's input to the
+   tap and its output to CLK), RESET_B to the reset tap and SCE to the
+   ``scan_en`` tap. Use no other net: the taps were checked together, and
+   another net may break the skew or a fanout limit.
+3. Stitch the flop into its domain's chain: cut the link between two chain
+   flops near the island, join the earlier one's Q to the spare's SCD and
+   the spare's Q to the later one's SCD. The chain grows by one, and test
+   patterns must come from the new netlist.
+4. Sign the layout off again: skew, hold at fast and recovery above all,
+   with the ``[frozen]`` table keeping ``base_layers``.
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill. The chip's metal fill and its
+density check run over the block's area, and the chip must meet the kit's
+density rules there, the global TopMetal2 density rule among them, which only
+the chip can meet. Sign-off's DRC of the block does not run the density
+rules.
 
 Measured figures
 ================

@@ -822,7 +822,7 @@ Every functional flip-flop has an island within 200 um except 166, in the
 north channel between x = 1545 um and 1910 um and in the gap of row N2 beside
 it. That part of the channel carries the vertical Metal2 of the banks' and
 filter memories' pins, and the survey finds no run of 37 clear sites in it or
-in the N2 gap (the longest are 27 sites). For those flops the planner adds
+in the N2 gap (the longest there are 27 sites). For those flops the planner adds
 islands at the nearest candidates that can be built, farthest flop first, and
 none can be built nearer. The largest distance is 288.1 um, and 262.7 um for
 the flops of the north channel itself. This is open in ``signoff/pending``.
@@ -848,32 +848,44 @@ file the second spare flop belongs to ``hclk``, elsewhere both belong to
 ``clk``.
 
 A clock tap must keep, by estimate, the skew within 0.6 ns less a margin
-(20 ps at slow, 15 ps typical, 10 ps fast) at every corner, with every tap
-chosen before it counted. The estimate adds to the tap net the wire, taken
+(45 ps at slow, 30 ps typical, 20 ps fast) at every corner, with every tap
+chosen before it counted. With 20 ps at slow a trial came out at 0.600 ns. The estimate adds to the tap net the wire, taken
 as the Manhattan distance to its nearest pin at 0.15 fF/um, and the clock pin.
 The delay that this adds to every sink below the net comes from the driver's
 resistance, which the timer gave as 0.8 ps/fF for a ``sg13g2_buf_4`` leaf and
-4.3 ps/fF for a ``sg13g2_buf_1`` at slow (rounded up to 0.9 and 4.5). The spare
-flop's own arrival adds the wire as a distributed line. The same delay must
-stay within the hold slack of the flops below at the fast corner less 15 ps,
-and within the setup slack of the paths that they launch at 7.5 ns less 50 ps.
-A clock wire over 400 um is not used, since its slew would break the clock
-pin's limit. The two spare flops of an island share a tap net where they can,
-and where no tap fits directly, the flops take the clock through the island's
+4.3 ps/fF for a ``sg13g2_buf_1`` at slow (rounded up to 0.9 and 4.5). The
+first tap trial moved sinks about twice as far as that, because a slower edge
+on a loaded net also slows every buffer below it, so the estimate doubles it.
+The spare flop's own arrival adds the wire as a distributed line. The same
+delay must stay within the hold slack of the flops below at the fast corner
+less 15 ps, and within the setup slack of the paths that they launch at
+7.5 ns less 50 ps. No clock net takes more than 40 fF from the taps, and no
+tap wire is longer than 400 um, since its slew would break the clock pin's
+limit. The two spare flops of an island share a tap net where they can, and
+where no tap fits directly, the flops take the clock through the island's
 ``sg13g2_buf_2`` from an earlier net.
 
-Reset and ``scan_en`` taps are the nearest net with room, a net that a
-``sg13g2_buf_1`` drives counting 100 um farther.
+A reset tap is the nearest net of the domain's reset tree within 400 um that
+no other spare flop takes. The delay of its wire on the flops below the net,
+and the spare flop's own clock where it comes earlier than the latest ``clk``
+sink, must leave 0.3 ns of their recovery slack at 7.5 ns. The core's reset
+tree is about 30 buffers deep, and the second trial missed recovery by
+0.71 ns at 133 MHz where six spare flops shared one weakly driven net deep in
+it. A ``scan_en`` tap is the nearest net with room, never the port's own net,
+a net that a ``sg13g2_buf_1`` drives counting 100 um farther.
 
-Of the 130 spare flops, 103 get a clock tap (8 of them through the island's
-buffer, 11 on ``hclk``), a median of 134 um away and 399 um at most. The 27
-others get none: no clock net with room within 400 um keeps the estimates,
-mostly in the delay channel and the north rows, where the flops behind clock
-gates leave no ungated net near. They keep their clock pins tied, and using
-them would need a new buffer in the base. This is open in ``signoff/pending``
-too. Every spare flop has a reset tap (median 132 um, 522 um at most) and a
-``scan_en`` tap (median 34 um, 161 um at most). No tap is at the fanout limit
-before the joins, so no island needs a second buffer for one.
+Of the 130 spare flops, 62 get a clock tap (4 of them through the island's
+buffer, 6 of the 11 on ``hclk``), a median of 75 um away and 244 um at most.
+Every spare flop has a ``scan_en`` tap (median 34 um, 161 um at most), and
+113 have a reset tap (median 196 um, 395 um at most). That leaves 56 spare
+flops that metal alone can clock, reset and put on a chain, on 34 of the 65
+islands, 6 of them on ``hclk``. The others keep the pins without a tap tied, and using
+them would need a new buffer in the base. Where the clock tree has no
+ungated net with room near (the delay channel, the north rows and the
+south-west, whose registers sit behind clock gates) or the skew room at slow
+is spent, no clock tap fits. Both shortfalls are open in
+``signoff/pending``. No tap is at the fanout limit before the joins, so no
+island needs a second buffer for one.
 
 The island list (``build/eco2/flow/reports/islands.json``) gives each island's
 place, cells, ties and taps, and each spare flop's reset source.
