@@ -245,14 +245,14 @@ A row whose test does not exist yet says so.
      - Each spare flop gets designated clock, reset and ``scan_en`` taps
        before the base freezes, on nets with room under the fanout limit,
        with the clock tap's delay on every sink below it counted against the
-       skew, hold and setup room at every corner; each island holds a
-       ``sg13g2_buf_2`` for a tap that needs one. A spare flop without a tap
-       that keeps them gets none, and the count is an open item.
+       skew, hold and setup room at every corner, and reset taps against
+       recovery. Clock taps are ungated leaves only. A spare flop without a
+       tap that keeps them gets none, and the count is an open item.
      - ``make eco2-trial``: a copy of release 1.3 with every spare flop
        joined to its taps, extracted, through the own clock-tree check and
        sign-off's slack, clocks, electrical and crossings checks at both
-       rates. The first plan's taps failed it (run 020). ``spare-islands``
-       lists the flops without a clock tap.
+       rates. The first plans' taps failed it (run 020). ``spare-islands``
+       lists the flops without a clock or reset tap.
    * - DR-23
      - ``sg13g2_sdfrbpq_1`` is a scan master. The scan flush counts every
        instance of the masters and stops when the count differs from the
@@ -295,6 +295,7 @@ A row whose test does not exist yet says so.
      - Each domain's reset as the netlist gives it: the core's synchronized
        reset for ``clk``, the ``hresetn`` tree of the register file's flops
        for ``hclk``. The island list records each spare flop's reset source.
-     - In the tap trial, sign-off's crossings check at both rates with 11
-       spare flops joined on ``hclk`` and ``hresetn``. ``spare-islands``
+     - In the tap trial, sign-off's crossings check at both rates with the
+       spare flops joined on ``hclk`` and ``hresetn`` (3 with a clock tap,
+       11 with a reset tap). ``spare-islands``
        checks each flop's domain against its reset source.

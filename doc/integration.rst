@@ -580,19 +580,19 @@ A spare flop needs a clock, a reset and ``scan_en``, and metal cannot add a
 buffer. Each spare flop therefore has designated taps, chosen before the base
 froze, listed in the island list and in ``build/eco2/flow/reports/taps.txt``:
 
-* the clock tap, a net of its domain's clock tree with room under the
-  fanout limit of 8 and no clock gate above it, or the output of its island's
-  ``spare_iNN_clock_buffer`` whose input joins such a net;
+* the clock tap, an ungated leaf of its domain's clock tree with room under
+  the fanout limit of 8;
 * the reset tap, a net of the core's synchronized reset tree for ``clk``, or
   of the ``hresetn`` tree for ``hclk``;
 * the ``scan_en`` tap.
 
 The taps were chosen so that all of them together keep the skew within
 0.6 ns, hold at fast and setup and recovery at 7.5 ns, by estimate, and the
-tap trial checked them joined. 56 spare flops on 34 islands have all three
-taps, 6 of them on ``hclk``. The other 74 lack a clock tap or a reset tap:
-they can serve only once a new base adds a buffer, or as a constant 0.
-The 1,040 spare gates need no tap.
+tap trial checked them joined. 27 spare flops on 21 islands have all three
+taps, 3 of them on ``hclk``. The other 103 lack a clock tap or a reset tap:
+they can serve only once a new base adds a buffer, or as a constant 0. The
+1,040 spare gates, the island's ``spare_iNN_clock_buffer`` among them, need
+no tap.
 
 A metal-only change
 -------------------
@@ -602,9 +602,8 @@ and its output to the logic. To use a spare flop:
 
 1. Cut D, SCD, SCE, CLK and RESET_B off the tie nets. Join D to the new
    logic.
-2. Join CLK to the designated clock tap (or the island buffer's input to the
-   tap and its output to CLK), RESET_B to the reset tap and SCE to the
-   ``scan_en`` tap. Use no other net: the taps were checked together, and
+2. Join CLK to the designated clock tap, RESET_B to the reset tap and SCE to
+   the ``scan_en`` tap. Use no other net: the taps were checked together, and
    another net may break the skew or a fanout limit.
 3. Stitch the flop into its domain's chain: cut the link between two chain
    flops near the island, join the earlier one's Q to the spare's SCD and

@@ -772,15 +772,15 @@ cell                     count  in the netlist          for
 ``sg13g2_or2_1``         1      671                     enables
 ``sg13g2_inv_2``         2      164 (5,457 inv_1)       polarity
 ``sg13g2_buf_4``         1      69                      drive
-``sg13g2_buf_2``         1      1,201                   the island's clock tap buffer
+``sg13g2_buf_2``         1      1,201                   drive; planned as a clock tap buffer
 ``sg13g2_tielo``         5                              holds every spare input low, 8 at most each
 =======================  =====  ======================  ===========================================
 
 We kept the planned mix of 16 logic and state cells, since the netlist's
 leading kinds (``o21ai``, ``nand2``, ``nor2``, ``xnor2``, ``a21oi``) are all in
-it, and added one ``sg13g2_buf_2``. It is the buffer that a spare flop takes
-its clock through where no clock net near the island has room late enough for
-a direct tap (see Taps below). The 39 inputs of an island need five
+it, and added one ``sg13g2_buf_2``. It was meant as the buffer that a spare
+flop would take its clock through from an earlier clock net, which the trials
+ruled out (see Taps below), so it is one more spare buffer. The 39 inputs of an island need five
 ``sg13g2_tielo`` cells. No input is held high, so there is no ``sg13g2_tiehi``.
 
 Every spare input is tied low by a tie cell of its own island: D, SCD, SCE,
@@ -836,8 +836,9 @@ on a chain. The ``clk`` sinks spread from 1.343 ns (the earliest SRAM clock) to
 tap that adds wire and a pin to a clock net delays every sink below it.
 Each spare flop therefore gets designated taps before the base freezes:
 
-* a clock tap, a net of its domain's clock tree that no clock gate lies on and
-  that no SRAM clock pin lies below, with room under the fanout limit of 8;
+* a clock tap, an ungated leaf of its domain's clock tree (a net that drives
+  flip-flops only, with no clock gate above it and no SRAM clock pin), with
+  room under the fanout limit of 8;
 * a reset tap with room: a net of the core's synchronized reset tree (behind
   ``u_reset_sync``) for ``clk``, or of the ``hresetn`` tree that the register
   file's flops take for ``hclk``, which has no synchronizer of its own (DR-6);
@@ -861,9 +862,12 @@ delay must stay within the hold slack of the flops below at the fast corner
 less 15 ps, and within the setup slack of the paths that they launch at
 7.5 ns less 50 ps. No clock net takes more than 40 fF from the taps, and no
 tap wire is longer than 400 um, since its slew would break the clock pin's
-limit. The two spare flops of an island share a tap net where they can, and
-where no tap fits directly, the flops take the clock through the island's
-``sg13g2_buf_2`` from an earlier net.
+limit. The two spare flops of an island share a tap net where they can.
+Nets above the leaves are not tapped: in the fourth trial a tap on a net
+that drives ``sg13g2_buf_1`` stages moved the leaves below it by 114 ps,
+twice the estimate, because the slower edge passed through every buffer
+below. The island's ``sg13g2_buf_2`` was meant for a tap from such an earlier
+net, so no tap uses it now, and it stays a spare buffer.
 
 A reset tap is the nearest net of the domain's reset tree within 400 um that
 no other spare flop takes. The delay of its wire on the flops below the net,
@@ -874,16 +878,15 @@ tree is about 30 buffers deep, and the second trial missed recovery by
 it. A ``scan_en`` tap is the nearest net with room, never the port's own net,
 a net that a ``sg13g2_buf_1`` drives counting 100 um farther.
 
-Of the 130 spare flops, 62 get a clock tap (4 of them through the island's
-buffer, 6 of the 11 on ``hclk``), a median of 75 um away and 244 um at most.
-Every spare flop has a ``scan_en`` tap (median 34 um, 161 um at most), and
-113 have a reset tap (median 196 um, 395 um at most). That leaves 56 spare
-flops that metal alone can clock, reset and put on a chain, on 34 of the 65
-islands, 6 of them on ``hclk``. The others keep the pins without a tap tied, and using
-them would need a new buffer in the base. Where the clock tree has no
-ungated net with room near (the delay channel, the north rows and the
-south-west, whose registers sit behind clock gates) or the skew room at slow
-is spent, no clock tap fits. Both shortfalls are open in
+Of the 130 spare flops, 31 get a clock tap on 25 leaves (3 of the 11 on
+``hclk``), a median of 89 um away and 245 um at most. Every spare flop has a
+``scan_en`` tap (median 34 um, 161 um at most), and 113 have a reset tap
+(median 196 um, 395 um at most). That leaves 27 spare flops that metal alone
+can clock, reset and put on a chain, on 21 of the 65 islands, 3 of them on
+``hclk``. The others keep the pins without a tap tied, and using them would
+need a new buffer in the base. Only 28 ungated ``clk`` leaves and 3 ungated
+``hclk`` leaves have room, most registers sit behind clock gates, and the
+skew room at slow is soon spent. Both shortfalls are open in
 ``signoff/pending``. No tap is at the fanout limit before the joins, so no
 island needs a second buffer for one.
 

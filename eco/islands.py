@@ -549,8 +549,13 @@ def main():
         closest set, the one whose estimate comes nearest to it."""
         best = None
         for name, net in clock_nets.items():
-            # The SRAMs' clock branches keep their timing: the grade's 0.3 ns lead rests on them
+            # The SRAMs' clock branches keep their timing: the grade's 0.3 ns lead rests on them.
+            # Only leaves, whose loads are flip-flops, are tapped: on a net above them the slower
+            # edge passed through the buffers below, and the fourth trial's sinks under one
+            # tapped net driving sg13g2_buf_1 stages moved 114 ps.
             if net["domain"] != domain or net["master"] == "port" or net["macros_below"]:
+                continue
+            if net["sinks_below"] > net["fanout"]:
                 continue
             if net["fanout"] + fanout_used[name] >= MAX_FANOUT:
                 continue
