@@ -48,7 +48,8 @@ CLOSEST_REACH = 400.0
 # Longer clock wires break the clock pin's transition limit
 MAX_TAP_LENGTH = 400.0
 HOLD_MARGIN = 0.015
-RECOVERY_MARGIN = 0.3
+RECOVERY_MARGIN = 0.5
+MAX_RESET_TAP_LENGTH = 200.0
 # The latest clk sink at slow, against which the flops below a reset net are timed
 LATEST_CLK_SLOW = 1.871
 SETUP_MARGIN = 0.05
@@ -637,9 +638,15 @@ def main():
             if length > MAX_TAP_LENGTH:
                 continue
             if "recovery" in net:
-                # One spare flop a reset net: the second trial's recovery misses came from six
-                # spare flops on one weakly driven net deep in the core's reset tree
-                if fanout_used[name]:
+                # One spare flop a reset net (two on a sg13g2_buf_8 or stronger), driven by a
+                # sg13g2_buf_4 or stronger, over a short
+                # wire: the core's reset tree is about 30 buffers deep, many of them
+                # sg13g2_buf_1 at fanout 8, and taps on it add up along its paths. Six spare
+                # flops on one weak net missed recovery by 0.71 ns, and one tap a net on weak
+                # nets along one path by 1.40 ns.
+                drive = re.search(r"_(\d+)$", net["master"])
+                strength = int(drive[1]) if drive else 0
+                if strength < 4 or fanout_used[name] >= (2 if strength >= 8 else 1) or length > MAX_RESET_TAP_LENGTH:
                     continue
                 load = WIRE_CAP * length + PIN_CAP
                 delay = DRIVE_RESISTANCE[1] * SLEW_FACTOR * load + WIRE_RESISTANCE * length * (WIRE_CAP * length / 2 + PIN_CAP)
