@@ -19,7 +19,7 @@ class Unreadable(Exception):
 
 
 # Results
-PENDING_NAME = "fusion_blender_eco2"
+PENDING_NAME = "spare_islands"
 
 
 class Report:
@@ -688,7 +688,7 @@ def check_distances(report, design, components, dbu):
         return worst
 
     largest = judge("largest distance from a functional flop to an island centre", distances,
-                    f"{PENDING_NAME}:spares:distance")
+                    f"{PENDING_NAME}:distance")
 
     # North channel, between the two rows of the two-port macros
     rows = defaultdict(list)
@@ -709,7 +709,7 @@ def check_distances(report, design, components, dbu):
     if not channel:
         report.item("functional flops in the north channel", ["none has its centre between the rows"])
     else:
-        north = judge("largest distance in the north channel", channel, f"{PENDING_NAME}:spares:north_channel")
+        north = judge("largest distance in the north channel", channel, f"{PENDING_NAME}:north_channel")
 
     summary = islands.get("summary", {})
     problems = []
@@ -903,7 +903,7 @@ def read_pending(path):
         if not reason.strip():
             raise Unreadable(f"{path}: row '{line.strip()}' gives no reason")
         rows[key] = reason.strip()
-    return {key: reason for key, reason in rows.items() if key.startswith(f"{PENDING_NAME}:spares:")}
+    return {key: reason for key, reason in rows.items() if key.startswith(f"{PENDING_NAME}:")}
 
 
 def check_taps(report, design):
@@ -928,9 +928,9 @@ def check_taps(report, design):
                 no_reset.append(f"{name} ({island['region']}) has no reset tap")
     report.item("every spare flop has a domain, its reset source and a scan_en tap", wrong)
     report.item("every spare flop has a clock tap", missing, f"{flops - len(missing)} of {flops}",
-                f"{PENDING_NAME}:spares:clock_taps")
+                f"{PENDING_NAME}:clock_taps")
     report.item("every spare flop has a reset tap", no_reset, f"{flops - len(no_reset)} of {flops}",
-                f"{PENDING_NAME}:spares:reset_taps")
+                f"{PENDING_NAME}:reset_taps")
 
 
 def check(arguments):

@@ -47,8 +47,8 @@ spare-islands-bad:
 	@$(SPOIL) cross-footprint --out $(SPARE_BAD)/cross-footprint.def --record $(SPARE_BAD)/cross-footprint.record
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["radius_um"] = 400.0; json.dump(d, open(sys.argv[2], "w"))' \
 		$(SPARE_ISLANDS) $(SPARE_BAD)/pending-unused.json
-	@printf '%s\n' 'fusion_blender_eco2:spares:distance  a row kept after its item passes' > $(SPARE_BAD)/pending
-	@echo "fusion_blender_eco2:spares:distance" > $(SPARE_BAD)/pending-unused.record
+	@printf '%s\n' 'spare_islands:distance  a row kept after its item passes' > $(SPARE_BAD)/pending
+	@echo "spare_islands:distance" > $(SPARE_BAD)/pending-unused.record
 	@failed=""; \
 	$(call spare_bad,pending-unused,$(SPARE_BAD)/pending-unused.json,$(SPARE_DEF) --pending $(SPARE_BAD)/pending, \
 		grep -qF "the pending row $$record stands$(comma) but nothing fails under it" $$log) \

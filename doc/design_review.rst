@@ -297,5 +297,5 @@ A row whose test does not exist yet says so.
        for ``hclk``. The island list records each spare flop's reset source.
      - In the tap trial, sign-off's crossings check at both rates with the
        spare flops joined on ``hclk`` and ``hresetn`` (3 with a clock tap,
-       11 with a reset tap). ``spare-islands``
+       1 with a reset tap). ``spare-islands``
        checks each flop's domain against its reset source.

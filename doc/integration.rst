@@ -588,8 +588,8 @@ froze, listed in the island list and in ``build/eco2/flow/reports/taps.txt``:
 
 The taps were chosen so that all of them together keep the skew within
 0.6 ns, hold at fast and setup and recovery at 7.5 ns, by estimate, and the
-tap trial checked them joined. 27 spare flops on 21 islands have all three
-taps, 3 of them on ``hclk``. The other 103 lack a clock tap or a reset tap:
+tap trial checked them joined. 15 spare flops on 12 islands have all three
+taps, 1 of them on ``hclk``. The other 115 lack a clock tap or a reset tap:
 they can serve only once a new base adds a buffer, or as a constant 0. The
 1,040 spare gates, the island's ``spare_iNN_clock_buffer`` among them, need
 no tap.

@@ -869,24 +869,28 @@ twice the estimate, because the slower edge passed through every buffer
 below. The island's ``sg13g2_buf_2`` was meant for a tap from such an earlier
 net, so no tap uses it now, and it stays a spare buffer.
 
-A reset tap is the nearest net of the domain's reset tree within 400 um that
-no other spare flop takes. The delay of its wire on the flops below the net,
-and the spare flop's own clock where it comes earlier than the latest ``clk``
-sink, must leave 0.3 ns of their recovery slack at 7.5 ns. The core's reset
-tree is about 30 buffers deep, and the second trial missed recovery by
-0.71 ns at 133 MHz where six spare flops shared one weakly driven net deep in
-it. A ``scan_en`` tap is the nearest net with room, never the port's own net,
-a net that a ``sg13g2_buf_1`` drives counting 100 um farther.
+A reset tap is the nearest net of the domain's reset tree within 200 um that
+a ``sg13g2_buf_4`` or stronger drives and that no other spare flop takes (two
+may share a net that a ``sg13g2_buf_8`` or stronger drives). The delay of its
+wire on the flops below the net, and the spare flop's own clock where it comes
+earlier than the latest ``clk`` sink, must leave 0.5 ns of their recovery
+slack at 7.5 ns. The core's reset tree is about 30 buffers deep, many of them
+``sg13g2_buf_1`` at fanout 8, and taps along one of its paths add up: in the
+trials six spare flops on one weak net missed recovery by 0.71 ns at 133 MHz,
+and one tap a net on weak nets by 1.40 ns at 120 MHz. A ``scan_en`` tap is the
+nearest net with room, never the port's own net, a net that a
+``sg13g2_buf_1`` drives counting 100 um farther.
 
 Of the 130 spare flops, 31 get a clock tap on 25 leaves (3 of the 11 on
 ``hclk``), a median of 89 um away and 245 um at most. Every spare flop has a
-``scan_en`` tap (median 34 um, 161 um at most), and 113 have a reset tap
-(median 196 um, 395 um at most). That leaves 27 spare flops that metal alone
-can clock, reset and put on a chain, on 21 of the 65 islands, 3 of them on
+``scan_en`` tap (median 34 um, 161 um at most), and 36 have a reset tap
+(median 119 um, 200 um at most). That leaves 15 spare flops that metal alone
+can clock, reset and put on a chain, on 12 of the 65 islands (8 in the middle
+band, 5 in the north channel, 2 in the delay channel), 1 of them on
 ``hclk``. The others keep the pins without a tap tied, and using them would
 need a new buffer in the base. Only 28 ungated ``clk`` leaves and 3 ungated
-``hclk`` leaves have room, most registers sit behind clock gates, and the
-skew room at slow is soon spent. Both shortfalls are open in
+``hclk`` leaves have room, most registers sit behind clock gates, the skew
+room at slow is soon spent, and few reset nets are strongly driven. Both shortfalls are open in
 ``signoff/pending``. No tap is at the fanout limit before the joins, so no
 island needs a second buffer for one.
 
