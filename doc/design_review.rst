@@ -251,7 +251,7 @@ A row whose test does not exist yet says so.
      - ``make eco2-trial``: a copy of release 1.3 with every spare flop
        joined to its taps, extracted, through the own clock-tree check and
        sign-off's slack, clocks, electrical and crossings checks at both
-       rates. The first plans' taps failed it (run 020). ``spare-islands``
+       rates. The first plans' taps failed it (run 021). ``spare-islands``
        lists the flops without a clock or reset tap.
    * - DR-23
      - ``sg13g2_sdfrbpq_1`` is a scan master. The scan flush counts every

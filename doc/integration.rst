@@ -529,6 +529,13 @@ are those of release 1.2. The netlist, DEF, GDS and SPEF hold the spares.
 From release 1.3 on, the base layers are frozen, and any change is
 metal-only.
 
+In the release 1.3 tree, ``make eco2 eco2-handoff`` builds release 1.1's
+layout, ECO 1 and ECO 2 in turn and collects release 1.3's views in
+``build/eco2/handoff``; ``make eco2-image`` draws the layout with the islands
+marked. ``make signoff`` signs release 1.3 off at both rates with its own
+checks, and ``make signoff-1.2`` signs releases 1.1 and 1.2 off as run 019
+did.
+
 Where the islands are
 ---------------------
 

@@ -72,7 +72,7 @@ ECO2_HANDOFF = $(ECO2_BUILD)/handoff
 ECO2_ON_LAYOUT = FLOW_BUILD=$(ECO2_FLOW) HANDOFF=$(ECO2_HANDOFF) -o route
 ECO2_LAYOUT_FILES = fill.def fill.odb fill.v fill.spef synth/$(DESIGN).v reports/scan_chains.txt reports/islands.json
 
-.PHONY: eco2-layout eco2-handoff
+.PHONY: eco2-layout eco2-handoff eco2-image
 
 eco2-layout: eco2
 	@for file in $(ECO2_LAYOUT_FILES); do [ -f $(ECO2_FLOW)/$$file ] || \
@@ -80,3 +80,7 @@ eco2-layout: eco2
 
 eco2-handoff: eco2-layout
 	$(MAKE) $(ECO2_ON_LAYOUT) handoff
+
+# Picture of the layout with the islands marked
+eco2-image: eco2-handoff
+	$(PYTHON_EXE) eco/island_image.py $(ECO2_FLOW)/$(DESIGN).gds $(ECO2_FLOW)/reports/islands.json $(ECO2_FLOW)/$(DESIGN)_islands.png

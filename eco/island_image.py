@@ -1,0 +1,43 @@
+"""Picture of release 1.3's layout with its spare-cell islands marked in red.
+
+    $PYTHON_EXE eco/island_image.py LAYOUT.gds islands.json OUT.png
+"""
+import json
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+MARK_LAYER = 250
+MARK_MARGIN = 8.0  # um round each island's cells, so that it shows at 1000 pixels
+
+gds, islands_file, out = sys.argv[1:4]
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.load_layout(gds, True)
+layout = view.active_cellview().layout()
+top = layout.top_cell()
+
+islands = json.load(open(islands_file))["islands"]
+if not islands:
+    sys.exit(f"{islands_file} lists no islands")
+marker = layout.layer(db.LayerInfo(MARK_LAYER, 0))
+for island in islands:
+    xs = [cell["x"] for cell in island["cells"]] + [cell["x"] + cell["width"] for cell in island["cells"]]
+    ys = [cell["y"] for cell in island["cells"]] + [cell["y"] + cell["height"] for cell in island["cells"]]
+    top.shapes(marker).insert(db.DBox(min(xs) - MARK_MARGIN, min(ys) - MARK_MARGIN,
+                                      max(xs) + MARK_MARGIN, max(ys) + MARK_MARGIN))
+
+view.add_missing_layers()
+view.max_hier()
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    if properties.source_layer == MARK_LAYER:
+        properties.fill_color = 0xd01010
+        properties.frame_color = 0xd01010
+        properties.dither_pattern = 0
+    layers.next()
+view.zoom_fit()
+view.save_image(out, 1000, 667)
+print(f"image: {out}, {len(islands)} islands marked")
