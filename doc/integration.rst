@@ -524,8 +524,19 @@ Release 1.3 is release 1.2's layout with 65 islands of spare cells in free
 sites, for fixes that need only metal masks once the base layers are made.
 Nothing else changes: no cell of release 1.2 moves, no net but the spare
 cells' tie nets is routed again, and no ``clk`` or ``hclk`` wire changes. The
-pins, the outline, the abstract LEF, the constraints and the timing models
-are those of release 1.2. The netlist, DEF, GDS and SPEF hold the spares.
+netlist, DEF, GDS and SPEF hold the spares. The pins, the outline, the
+constraints and the arcs of the timing models are release 1.2's. Three
+hand-off views are written anew from the layout and differ in detail (run
+022): the abstract LEF's obstructions include the tie wires, 1,471 of the
+68,420 values of the slow timing model move by more than 5 ps (63 ps at
+most, at the far ends of the tables, an ``hclk`` setup constraint), while
+at the operating points that the hand-off check compares the models agree
+with the block's own timing within 6.9 ps as before, and the hand-off SDC
+names other
+reference registers for the port budgets, the ones nearest the tree's mean
+arrival, which moved by a fraction of a picosecond. Every slack of the block
+is within 0.2 ps of release 1.2's, and the skew and insertion of both trees,
+the IR drop and the hold margins are the same.
 From release 1.3 on, the base layers are frozen, and any change is
 metal-only.
 

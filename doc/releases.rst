@@ -9,6 +9,46 @@ rebuilds its layout and signs it off. Below, each release is described as it
 was built, with the runs that signed it off. Run numbers refer to the records
 in ``runs/``, whose table is ``runs/runs.csv``.
 
+Release 1.3
+===========
+
+Release 1.3 is the commit whose message begins "Release 1.3". It is ECO 2 of
+release 1.2: 65 islands of spare cells in free sites of release 1.2's filled
+layout, for fixes that need only metal masks once the masks are made. From
+release 1.3 on, the base layers are frozen. The RTL, the testbench, the
+constraints and the scripts of releases 1.1 and 1.2 do not change, so the
+synthesized netlist is release 1.2's.
+
+``make eco2`` surveys release 1.2's layout, derives the islands and their taps
+(``eco/islands.py``), puts 1,105 spare cells and 325 tie cells on free sites
+clear of held Metal1, Via1 and Metal2, fills the sites left beside them,
+routes the 325 tie nets with every other net held, and reads the result back
+(*Design specification*, Spare cells for metal-only changes, and run 020).
+The release has its own sign-off configurations at both rates
+(``signoff/fusion_blender_eco2.toml`` and ``_eco2_133.toml``), with a
+``[frozen]`` table against release 1.2's layout, the spare flops excepted
+from the clock tree, and the targets derived from the island plan. The tap
+trial (``make eco2-trial``, run 021) joins every spare flop to its taps in a
+copy and passed sign-off's slack, clocks, electrical and crossings checks and
+the own clock-tree check at both rates.
+
+``make signoff`` from a clean clone of commit ``0e9317a``, beside the folder
+that holds the specification's lock, built release 1.1's layout, ECO 1 and
+ECO 2, gave SIGNOFF PASS in both of release 1.3's configurations with the
+lock check passed, and passed every own check on its layout in 1 hour 58
+minutes (run 022). Every slack is within 0.2 ps of release 1.2's, and the
+skew of both clock trees, the IR drop, the hold margins and the least EM
+margins are the same. The commits after ``0e9317a`` change only documents,
+the run records and the picture, and add the picture's make target. ``make
+test`` in a fresh clone of ``0e9317a`` with an empty home passed in 22
+minutes 21 seconds, at low priority beside run 022.
+
+Four items are open, each a row of ``signoff/pending`` that the island check
+prints as OPEN: 166 flops in the middle of the north channel are up to
+288.1 um from an island (262.7 um in the channel itself), against the 200 um
+of the plan, and only 31 spare flops have a clock tap and 36 a reset tap, so
+15 of the 130 can be clocked, reset and chained by metal alone.
+
 Release 1.2
 ===========
 
@@ -197,6 +237,27 @@ chip: the hold margin at the fast corner, the single nominal extraction, the
 assumed chip feed with the rules that were not run, the EM assumptions and
 the random cycles of the RTL comparison. The others follow here.
 
+* 166 flops in the middle of the north channel and the gap of row N2 beside
+  it are up to 288.1 um from an island, against 200 um. The vertical Metal2
+  into the banks' and filter memories' pins leaves no run of 37 clear sites
+  there, and none nearer could be built (run 020). Open in
+  ``signoff/pending``.
+* Only 15 of the 130 spare flops can be clocked, reset and chained by metal
+  alone. The ``clk`` skew at slow leaves 72 ps, few ungated leaves have room,
+  most registers sit behind clock gates, and the core's reset tree is about
+  30 weak buffers deep, so 31 spare flops have a clock tap and 36 a reset tap
+  (run 021). Open in ``signoff/pending``. The spare gates need no tap.
+* The tap rules rest on estimates that the seven trials calibrated (run 021).
+  With every tap joined, the worst recovery at 133 MHz falls from +1.025 to
+  +0.691 ns and setup at slow by 4 ps. A new tap plan must be tried again.
+* The trial ran in the working copy, on the layout that run 022 rebuilt byte
+  for byte, not inside run 022.
+* The island's ``sg13g2_buf_2`` was planned as a clock tap buffer. No tap uses
+  it, since nets above the leaves cannot be tapped, so it is one more spare
+  buffer.
+* The vectorless power bound toggles every data net, the tie nets of the
+  islands among them, so it counts a little power that they never draw
+  (run 022).
 * The ECO's script checks that every register that the ECO feeds meets setup
   and hold, and stops if one does not, but it has no repair of its own. None
   was needed (run 018).
@@ -245,10 +306,12 @@ folder            content
 ``flow/``         one layout script a stage, settings, make rules
 ``checks/``       the project's own sign-off scripts
 ``eco/``          functional ECO 1: RTL and testbench patches, the ECO's
-                  layout scripts, its design files and make rules
-``signoff/``      sign-off configurations of both grades for release 1.1 and for
-                  its ECO, the parts they share, the specification's limits and
-                  the grade's design file
+                  layout scripts, its design files and make rules; ECO 2: the
+                  survey, the island plan, the spare-cell and tap-trial scripts
+``signoff/``      sign-off configurations of both grades for releases 1.1, 1.2
+                  and 1.3 and for the tap trial, the parts they share, the
+                  specification's limits, the grade's design file and the
+                  pending list
 ``runs/``         run records and the table of runs
 ``tools/``        tool-specific scripts and make variables
 ================  ================================================================

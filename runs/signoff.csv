@@ -55,3 +55,31 @@ fusion_blender_eco1_133,setup_slack_ns,0.179583
 fusion_blender_eco1_133,synth_cells,44354
 fusion_blender_eco1_133,timed_endpoints,33897
 fusion_blender_eco1_133,wire_length_um,2.77446e+06
+fusion_blender_eco2,bench_cycles_per_kpixel,1353
+fusion_blender_eco2,cell_area_um2,941285
+fusion_blender_eco2,core_area_um2,4.38368e+06
+fusion_blender_eco2,die_area_um2,4.61435e+06
+fusion_blender_eco2,excepted_endpoints,3708
+fusion_blender_eco2,exceptions,16
+fusion_blender_eco2,hold_slack_ns,0.060853
+fusion_blender_eco2,max_delays_ns,48.333
+fusion_blender_eco2,period_ns,8.333
+fusion_blender_eco2,power_mw,63.6521
+fusion_blender_eco2,setup_slack_ns,1.01242
+fusion_blender_eco2,synth_cells,44354
+fusion_blender_eco2,timed_endpoints,33897
+fusion_blender_eco2,wire_length_um,2.79192e+06
+fusion_blender_eco2_133,bench_cycles_per_kpixel,1353
+fusion_blender_eco2_133,cell_area_um2,941285
+fusion_blender_eco2_133,core_area_um2,4.38368e+06
+fusion_blender_eco2_133,die_area_um2,4.61435e+06
+fusion_blender_eco2_133,excepted_endpoints,3708
+fusion_blender_eco2_133,exceptions,16
+fusion_blender_eco2_133,hold_slack_ns,0.060853
+fusion_blender_eco2_133,max_delays_ns,47.5
+fusion_blender_eco2_133,period_ns,7.5
+fusion_blender_eco2_133,power_mw,70.6859
+fusion_blender_eco2_133,setup_slack_ns,0.179416
+fusion_blender_eco2_133,synth_cells,44354
+fusion_blender_eco2_133,timed_endpoints,33897
+fusion_blender_eco2_133,wire_length_um,2.79192e+06
