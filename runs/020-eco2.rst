@@ -8,8 +8,9 @@ changes). This run derived the island plan and its targets with ``make
 eco2-plan`` and made the ECO with ``make eco2`` in the working copy, on
 release 1.2's ``build/eco1/flow/fill.odb``, whose ``fill.def`` is byte for
 byte that of run 019. The plan went through several versions while the tap
-trial (run 021) was run on it; the islands, and so the layout, stayed the
-same from the third version on, and only the taps changed. The figures here
+trial (run 021) was run on it. Once the survey was mended and the planner
+placed the last islands at the nearest buildable candidates, the islands, and
+so the layout, stayed the same, and later versions changed only the taps. The figures here
 are those of commit ``f3fe745``, the one that run 022 signed off.
 
 Survey and free sites
