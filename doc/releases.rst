@@ -41,7 +41,10 @@ skew of both clock trees, the IR drop, the hold margins and the least EM
 margins are the same. The commits after ``0e9317a`` change only documents,
 the run records and the picture, and add the picture's make target. ``make
 test`` in a fresh clone of ``0e9317a`` with an empty home passed in 22
-minutes 21 seconds, at low priority beside run 022.
+minutes 21 seconds, at low priority beside run 022, and in a fresh clone of
+the release commit, on an otherwise idle machine, in 23 minutes 58 seconds.
+The CI runs what it ran for release 1.2; ECO 2 adds nothing to it, since its
+layout needs the whole flow.
 
 Four items are open, each a row of ``signoff/pending`` that the island check
 prints as OPEN: 166 flops in the middle of the north channel are up to
