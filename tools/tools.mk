@@ -55,3 +55,9 @@ EQUIV_DIFFERS = grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/run.log
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# A patch of spare cells: the module mapped onto the given cells alone, with no port buffers
+# $(call PATCH_SYNTH_RUN,source,top,liberty,cells,netlist,log)
+PATCH_SYNTH_RUN = $(SYNTH) --top $(2) --lib $(3) --no-port-buffers \
+	$$(for cell in $$(sed -n 's/^\s*cell\s*(\s*"\{0,1\}\([A-Za-z0-9_]*\).*/\1/p' $(3)); do \
+		case " $(4) " in *" $$cell "*) ;; *) echo --dont-use $$cell;; esac; done) -o $(5) $(1) > $(6) 2>&1
