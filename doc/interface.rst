@@ -105,21 +105,25 @@ AHB-Lite slave
 
 The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are
 high at an ``hclk`` edge (NONSEQ or SEQ). IDLE and BUSY are ignored and are
-never answered with ERROR. The mapped words are at 0x000, 0x004 and 0x00C to
-0x048 (see Registers), and the rest of the 4 KB window, 0x008 included, is
-unmapped. A read of any size within a mapped word returns the whole word, and
-a 32-bit write (``hsize`` = 2) to a word-aligned mapped address writes it.
-Both are answered with OKAY and no wait state. The read data of an address
+never answered with ERROR. The mapped words are at 0x000 to 0x048 (see
+Registers), and the rest of the 4 KB window is unmapped. 0x008, the read-only
+``ID``, is mapped from release 1.4; in releases 1.2 and 1.3 it was unmapped.
+A read of any size within a mapped word returns the whole word, and a 32-bit
+write (``hsize`` = 2) to a word-aligned mapped address other than 0x008 writes
+it. Both are answered with OKAY and no wait state. The read data of an address
 phase is taken from the registers at the end of that phase, so a read
 directly after a write to the same register returns the new value.
 
 From release 1.2, every transfer to an unmapped address and every write that
 is narrower than 32 bits or not word-aligned gets the two-cycle ERROR
 response of AHB-Lite. For example, a byte write to ``FILTER`` at 0x048 and a
-word write at 0x00E both get ERROR. An erroneous write changes no register,
-and an erroneous read returns 0. Release 1.1 answered every transfer with
-OKAY and no wait state, ignored such writes and returned 0 for a read of an
-unmapped address.
+word write at 0x00E both get ERROR. From release 1.4, every write to 0x008 to
+0x00B, of any size, also gets ERROR, since ``ID`` is read-only, and a read of
+any size there gets OKAY and the ``ID`` word. An erroneous write changes no
+register, and an erroneous read returns 0. Release 1.1 answered every
+transfer with OKAY and no wait state, ignored such writes and returned 0 for
+a read of an unmapped address. Releases 1.2 and 1.3 answered every transfer
+to 0x008 to 0x00B with ERROR.
 
 The first transfer after ``hresetn`` rises is taken, in the first ``hclk``
 cycle.
@@ -157,6 +161,10 @@ offset   name             access  reset       fields
                                               ``COPY_PENDING``, bit 3 ``SIZE_ERROR`` (W1C), bit 4
                                               ``COMMIT_LOST`` (W1C), bit 5 ``WEIGHTS_VALID``, bit 6
                                               ``BUS_ERROR`` (W1C, from release 1.2)
+0x008    ``ID``           R       0x46421301  from release 1.4, a constant: bits 31:16 part number
+                                              0x4642, bits 15:8 base-layer revision 0x13 (the
+                                              base layers of release 1.3), bits 7:0 metal
+                                              revision 0x01 (release 1.4). Every write gets ERROR
 0x00C    ``FRAME_COUNT``  RW      0           bits 15:0, frames to run after the set is taken
 0x010    ``OUT_SIZE``     RW      0           bits 10:0 width ``W``, bits 26:16 height ``H``
 0x014    ``SRC_SIZE``     RW      0           bits 10:0 width ``SW``, bits 26:16 height ``SH``
@@ -180,6 +188,18 @@ offset   name             access  reset       fields
 Unused bits read 0. ``CTRL`` reads as 0, as in release 1.1, and a read of an
 unmapped address returns 0. The live registers are those from
 ``FRAME_COUNT`` to ``FILTER``.
+
+``ID`` (from release 1.4) tells one spin of the part from another. Its value
+is fixed by the metal layers, and ``hresetn`` does not change it: a read
+returns the word from the first transfer after reset. The part number stays
+0x4642 in every spin. The base-layer revision names the release whose base
+layers (wells, diffusion, poly and contacts) the part has, in binary-coded
+decimal: 0x13 for the base of release 1.3, which releases from 1.3 keep. The
+metal revision counts the metal-only changes on that base, 0x01 for release
+1.4. A later metal-only change raises it by metal alone, with spare cells; a
+change of the base layers sets a new base-layer revision and the metal
+revision back to 0x00. Releases up to 1.3 have no ``ID``: a read of 0x008
+gets ERROR there (1.2, 1.3) or returns 0 (1.1).
 
 Status
 ------
@@ -228,6 +248,17 @@ erroneous write to ``STATUS`` with bit 6 set   ERROR response, ``BUS_ERROR`` sta
 address phase
 ``hresetn`` in the first or second cycle of    the response ends at once and ``BUS_ERROR`` is
 an ERROR response                              cleared
+read of ``ID`` in the first cycle of an ERROR  not taken, because ``hready`` is low. Held into the
+response (from release 1.4)                    second cycle, it is taken there as in the next row
+read of ``ID`` in the second cycle of an       taken: OKAY with the ``ID`` word after the response.
+ERROR response (from release 1.4)              ``BUS_ERROR`` stays set
+write to ``ID`` in the second cycle of an      taken, and its own ERROR response follows at once.
+ERROR response (from release 1.4)              ``BUS_ERROR`` stays set
+W1C of ``BUS_ERROR`` in a write's data phase,  ``BUS_ERROR`` is cleared, and the read returns the
+next address phase a read of ``ID`` (from      ``ID`` word with OKAY
+release 1.4)
+read of ``ID`` in the first cycle after        taken: OKAY with the ``ID`` word. ``hresetn`` alone,
+``hresetn`` rises (from release 1.4)           without ``rst_n``, leaves ``ID`` as it is
 ``rst_n`` before the core has taken the set    the request stays pending and the core takes the whole
                                                set after its reset ends
 ``rst_n`` after the core has taken the set     the set is cleared with the shadow registers, as after
@@ -240,4 +271,5 @@ SV pixel or response beat in the first cycle   not taken: ``sv_ready`` and ``fet
 after ``rst_n`` rises                          until the core's synchronized reset ends, two edges later
 =============================================  ==========================================================
 
-The rows on ERROR responses and ``BUS_ERROR`` hold from release 1.2.
+The rows on ERROR responses and ``BUS_ERROR`` hold from release 1.2, and
+those on ``ID`` from release 1.4.
