@@ -61,3 +61,6 @@ space := $(empty) $(empty)
 PATCH_SYNTH_RUN = $(SYNTH) --top $(2) --lib $(3) --no-port-buffers \
 	$$(for cell in $$(sed -n 's/^\s*cell\s*(\s*"\{0,1\}\([A-Za-z0-9_]*\).*/\1/p' $(3)); do \
 		case " $(4) " in *" $$cell "*) ;; *) echo --dont-use $$cell;; esac; done) -o $(5) $(1) > $(6) 2>&1
+
+# $(call EQUIV_CHANGED,folder): the registers whose next state differs, one a line
+EQUIV_CHANGED = sed -n 's/.*Found difference for PO: \(.*\):data (index [0-9]*)$$/\1/p' $(1)/run.log
