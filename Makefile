@@ -19,12 +19,17 @@ include eco/eco2.mk
 include checks/spares.mk
 include eco/eco2_checks.mk
 include eco/trial.mk
+include eco/eco3.mk
+include eco/id_bench.mk
+include checks/masks.mk
+include eco/eco3_checks.mk
 include checks/eco.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
-# Release 1.3, ECO 2 with the spare cells, signs off at the specified 120 MHz and at the 133 MHz
-# grade. Releases 1.1 and 1.2 keep their four configurations, run by signoff-1.2.
-SIGNOFF_GRADES = $(DESIGN)_eco2 $(DESIGN)_eco2_133
+# Release 1.4, ECO 3 with the ID register, signs off at the specified 120 MHz and at the 133 MHz
+# grade. Releases 1.1 to 1.3 keep their configurations, run by signoff-1.2 and signoff-1.3.
+SIGNOFF_GRADES = $(DESIGN)_eco3 $(DESIGN)_eco3_133
+SIGNOFF_GRADES_13 = $(DESIGN)_eco2 $(DESIGN)_eco2_133
 SIGNOFF_GRADES_12 = $(DESIGN) $(DESIGN)_133 $(DESIGN)_eco1 $(DESIGN)_eco1_133
 SIGNOFF_JOBS ?= 8
 
@@ -32,11 +37,13 @@ SIGNOFF_JOBS ?= 8
 
 help:
 	@echo "make test        the CI run: model, cases, bench, coverage and mutants, flow through placement with its checks"
-	@echo "make signoff     release 1.1, its ECO 1 and ECO 2 (release 1.3) from RTL to GDS, the sign-off command at 120 and 133 MHz on release 1.3, and its own checks"
+	@echo "make signoff     release 1.1, ECO 1, ECO 2 and ECO 3 (release 1.4) from RTL to GDS, the sign-off command at 120 and 133 MHz on release 1.4, and its own checks"
+	@echo "make signoff-1.3 release 1.3 signed off in its two configurations, with its own checks"
 	@echo "make signoff-1.2 releases 1.1 and 1.2 signed off in their four configurations, with their own checks"
 	@echo "make eco1        functional ECO 1 on release 1.1's filled layout, in build/eco1; make eco1-handoff for its views"
 	@echo "make eco2        ECO 2, the spare-cell islands, on release 1.2's filled layout, in build/eco2; make eco2-handoff for its views"
 	@echo "make eco2-trial  the tap trial: a copy of release 1.3 with every spare flop joined to its taps, checked and not released"
+	@echo "make eco3        ECO 3, the read-only ID register from spare cells, on release 1.3's filled layout, in build/eco3"
 	@echo "make handoff     the final layout's GDS and views in build/handoff, with their manifest"
 	@echo "make eco-loop    the ECO stage on sign-off's parasitics, then make signoff again"
 	@echo "make em          power by corner, feed-point currents and electromigration of the final layout"
@@ -65,6 +72,7 @@ cases-check:
 grade-design-check:
 	python3 signoff/grade_design.py --period 7.5 --out signoff/design_133.json --check
 	python3 signoff/grade_design.py --design eco/design.json --period 7.5 --out eco/design_133.json --check
+	python3 signoff/grade_design.py --design eco/design_eco3.json --period 7.5 --out eco/design_eco3_133.json --check
 
 grade-design-check-bad:
 	@if python3 signoff/grade_design.py --period 7.4 --out signoff/design_133.json --check; then \
@@ -87,25 +95,38 @@ xcheck-bad:
 	tools/four_state_check.sh --bad
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-.PHONY: handoff signoff signoff-1.2 signoff-run own-checks eco-loop
-# Each view names the commit it was built from and the run, given as HANDOFF_RUN
+.PHONY: handoff signoff signoff-1.2 signoff-1.3 signoff-run own-checks eco-loop
+# Each view names the commit it was built from and the run, given as HANDOFF_RUN. The commit is
+# read once, when make starts, and passed to every sub-make, so that a run record written by the
+# sign-off step does not mark later views as built from a changed tree.
 HANDOFF_RUN ?= no run number
+ifndef HANDOFF_COMMIT
+HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=12)
+endif
+export HANDOFF_COMMIT
 # The 133 MHz grade has functional constraints and timing models of its own, and shares the rest
 HANDOFF_VIEWS = $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) \
 	$(DESIGN)_func_133.sdc $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_133_$(corner).lib)
 
 handoff: gds views
 	python3 flow/handoff.py --views $(FLOW_BUILD)/views --gds $(GDS) --out $(HANDOFF) \
-		--commit "$$(git describe --always --dirty --abbrev=12)" --run "$(HANDOFF_RUN)" --expect $(HANDOFF_VIEWS)
+		--commit "$(HANDOFF_COMMIT)" --run "$(HANDOFF_RUN)" --expect $(HANDOFF_VIEWS)
 	@cat $(HANDOFF)/MANIFEST.txt
 
 # Whole sign-off from a clean checkout: layout to GDS and views, the command on what is handed
 # off, and the own checks. Every step runs, and the target fails if any of them did.
-signoff: handoff eco1-handoff eco2-handoff
+signoff: handoff eco1-handoff eco2-handoff eco3-handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) eco2-own-checks || status=1; \
+	$(MAKE) eco3-own-checks || status=1; \
 	echo "signoff: verdicts in $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)/report.json)"; exit $$status
+
+# Release 1.3 as it was signed off
+signoff-1.3: handoff eco1-handoff eco2-handoff
+	@status=0; \
+	$(MAKE) signoff-run SIGNOFF_GRADES="$(SIGNOFF_GRADES_13)" || status=1; \
+	$(MAKE) eco2-own-checks || status=1; \
+	echo "signoff-1.3: verdicts in $(foreach grade,$(SIGNOFF_GRADES_13),build/signoff/$(grade)/report.json)"; exit $$status
 
 # Releases 1.1 and 1.2 as they were signed off
 signoff-1.2: handoff eco1-handoff

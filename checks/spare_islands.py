@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Spare-cell islands against the final layout: list, ties, footprints and pin access."""
+"""Spare-cell islands against the final layout: list, ties, footprints and pin access.
+
+Spares that a metal-only change uses carry their pins' nets in the list ("used"). Their other
+inputs stay tied and their other outputs open, and their pins must be reachable past held
+Metal1, Via1 and Metal2. With --planned, only that access is judged, on the layout before the
+change, with the nets that the change routes again taken as free."""
 
 import argparse
 import fnmatch
@@ -580,6 +585,8 @@ class Design:
             for tie in island["ties"]:
                 self.tie_nets[island["name"]].add(tie["net"])
         self.listed_nets = set().union(*self.tie_nets.values()) if self.tie_nets else set()
+        self.used = {name: cell["used"] for name, cell in self.cells.items() if "used" in cell}
+        self.rerouted = set(islands.get("eco3", {}).get("rerouted", []))
         self.footprints = []
         self.index = defaultdict(list)
         self.hits = defaultdict(list)
@@ -777,7 +784,7 @@ def check_ties(report, design, final):
                 pin_net[(instance, pin)] = net
     listed_ties = {tie["net"]: tie for island in islands["islands"] for tie in island["ties"]}
 
-    inputs, outputs = [], []
+    inputs, outputs, used = [], [], []
     tied = 0
     for name, cell in cells.items():
         master = components.get(name, (cell["master"],))[0]
@@ -787,6 +794,10 @@ def check_ties(report, design, final):
             if pin.use in ("POWER", "GROUND"):
                 continue
             net = pin_net.get((name, pin.name))
+            if pin.name in design.used.get(name, {}):
+                if net != design.used[name][pin.name]:
+                    used.append(f"{name}/{pin.name} is on {net}, the list gives {design.used[name][pin.name]}")
+                continue
             if pin.direction != "INPUT":
                 if net is not None:
                     outputs.append(f"{name}/{pin.name} is on {net}")
@@ -840,6 +851,8 @@ def check_ties(report, design, final):
     report.item(f"tie nets hold one tie and at most {islands['tie_max_loads']} spare inputs of its island, and are routed",
                 nets)
     report.item("spare outputs open", outputs)
+    if design.used:
+        report.item(f"pins of the {len(design.used)} used spares on the nets that the list gives", used)
     report.item("the list's ties agree with the DEF", listing)
     print(f"     {len(tie_nets)} tie nets, {tied} tied inputs")
     return pin_net
@@ -849,8 +862,9 @@ def check_footprints(report, design, clearance, dbu):
     problems = []
     for number, (name, box, wide) in enumerate(design.footprints):
         # Tie nets are cut and routed again by any metal-only change, so only held nets count
+        own = set(design.used.get(name, {}).values())
         crossing = sorted({f"{net} on {layer}" for net, layer, rect, special in design.hits.get(number, ())
-                           if not special and net not in design.listed_nets})
+                           if not special and net not in design.listed_nets and net not in own})
         problems.extend(f"{name}: {entry}" for entry in crossing)
     report.item(f"footprints widened by {clearance / dbu:.2f} um clear of held nets' Metal1, Via1 and Metal2",
                 problems)
@@ -885,6 +899,41 @@ def check_access(report, design, components, pin_net, spacing, dbu):
                 nets = sorted({net for net, blocked in metal1 if net != own and any(overlaps(blocked, shape) for shape in shapes)})
                 problems.append(f"{name}/{pin.name} has no point clear of {', '.join(nets)}")
     report.item(f"every spare pin has a Metal1 point over {spacing / dbu:.2f} um from other nets' Metal1",
+                problems, f"{len(problems)} of {pins} pins blocked" if problems else f"{pins} pins")
+
+
+# Before the change, a used spare's pin needs a point of its Metal1 where a Via1 can land: clear
+# of other nets' Metal1, Via1 and Metal2, each widened by its spacing. The nets that the change
+# routes again are not held.
+def check_used_access(report, design, components, pin_net, spacing, dbu):
+    problems = []
+    pins = 0
+    for number, (name, box, wide) in enumerate(design.footprints):
+        if name not in design.used:
+            continue
+        master, x, y, orient = components[name]
+        macro = design.macros[master]
+        held = [(net, layer, widen(rect, spacing[layer])) for net, layer, rect, special in design.hits.get(number, ())
+                if layer in ("Metal1", "Via1", "Metal2") and net not in design.rerouted]
+        for pin_name in sorted(design.used[name]):
+            pin = macro.pins[pin_name]
+            own = pin_net.get((name, pin_name))
+            shapes = [place_rect(rect, (x, y), orient, macro.size) for layer, rect in pin.rects if layer == "Metal1"]
+            if not shapes:
+                problems.append(f"{name}/{pin_name} has no Metal1 shape in the LEF")
+                continue
+            pins += 1
+            free = shapes
+            for net, layer, blocked in held:
+                if net != own:
+                    free = [piece for shape in free for piece in subtract(shape, blocked)]
+                if not free:
+                    break
+            if not free:
+                nets = sorted({f"{net} on {layer}" for net, layer, blocked in held
+                               if net != own and any(overlaps(blocked, shape) for shape in shapes)})
+                problems.append(f"{name}/{pin_name} has no point clear of {', '.join(nets)}")
+    report.item("every pin of a used spare has a Metal1 point clear of held Metal1, Via1 and Metal2",
                 problems, f"{len(problems)} of {pins} pins blocked" if problems else f"{pins} pins")
 
 
@@ -978,13 +1027,22 @@ def check(arguments):
         return name in design.listed_nets or any(instance in design.cells or instance.startswith(SPARE_PREFIX)
                                                  for instance, _ in connections)
 
-    final = read_def(arguments.final, keep_shape, ("Metal1", "Metal2"), widths, tech_vias, keep_net, index_cells)
+    final = read_def(arguments.final, keep_shape, ("Metal1", "Via1", "Metal2"), widths, tech_vias, keep_net, index_cells)
     dbu = final.dbu
     if dbu != units or start.dbu != units:
         raise Unreadable(f"DEF units of {dbu} and {start.dbu} a micron, the LEFs are read at {units}")
     print(f"final layout {arguments.final}: {len(final.components)} components, {len(final.routed)} routed nets")
     print(f"clearance {clearance / dbu:.3f} um (Metal1 {spacing['Metal1'] / dbu:.3f}, Metal2 {spacing['Metal2'] / dbu:.3f})")
 
+    if arguments.planned:
+        if not design.used:
+            raise Unreadable(f"{arguments.islands} lists no used spare")
+        pin_net = {}
+        for net, connections in final.connections.items():
+            for instance, pin in connections:
+                pin_net[(instance, pin)] = net
+        check_used_access(report, design, final.components, pin_net, spacing, dbu)
+        return report
     check_list(report, design, final.components, dbu)
     check_distances(report, design, final.components, dbu)
     check_sites(report, design, start, final.components, dbu, arguments.fill)
@@ -1006,6 +1064,8 @@ def main():
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--macro-lef", nargs="*", default=[])
     parser.add_argument("--fill", default="sg13g2_fill_*", help="pattern of the fill masters")
+    parser.add_argument("--planned", action="store_true",
+                        help="judge only the used spares' pin access, on the layout before the change")
     parser.add_argument("--pending", help="the project's pending list; its rows for this check turn a failure into an open item")
     arguments = parser.parse_args()
     try:

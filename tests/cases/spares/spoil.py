@@ -150,6 +150,27 @@ def cross_footprint(arguments):
     return edit_def(arguments, change)
 
 
+# A held net's Metal2 over the whole of the first used spare, so that no Via1 can land on its pins
+def cover_pin(arguments):
+    def change(islands, lines):
+        cell = next((cell for island in islands["islands"] for cell in island["cells"] if "used" in cell), None)
+        if cell is None:
+            stop("the list has no used spare")
+        x0, y0 = round(cell["x"] * 1000), round(cell["y"] * 1000)
+        width, height = round(cell["width"] * 1000), round(cell["height"] * 1000)
+        held = set(islands.get("eco3", {}).get("rerouted", []))
+        for first, last in net_statements(lines):
+            name = lines[first].split()[1]
+            if name.startswith("spare_") or name in held or "( PIN " in lines[first]:
+                continue
+            for index in range(first, last + 1):
+                if "+ ROUTED " in lines[index]:
+                    lines.insert(index + 1, f"      NEW Metal2 ( {x0} {y0} ) RECT ( 0 0 {width} {height} )")
+                    return f"{cell['name']} {name}"
+        stop("no held routed net")
+    return edit_def(arguments, change)
+
+
 # The first spare flop goes between two flops of a chain: A/Q -> spare/SCD, spare/Q -> B/SCD
 def splice_def(arguments):
     def change(islands, lines):
@@ -215,7 +236,7 @@ def splice_netlist(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("spoil", choices=["drop-flop", "move-centre", "move-input", "join-output", "cross-footprint",
-                                          "splice-def", "splice-netlist"])
+                                          "cover-pin", "splice-def", "splice-netlist"])
     parser.add_argument("--islands", required=True)
     parser.add_argument("--final", help="final DEF")
     parser.add_argument("--netlist")
@@ -224,7 +245,7 @@ def main():
     parser.add_argument("--record", required=True, help="file that names what was spoiled")
     arguments = parser.parse_args()
     spoil = {"drop-flop": drop_flop, "move-centre": move_centre, "move-input": move_input, "join-output": join_output,
-             "cross-footprint": cross_footprint, "splice-def": splice_def, "splice-netlist": splice_netlist}
+             "cross-footprint": cross_footprint, "cover-pin": cover_pin, "splice-def": splice_def, "splice-netlist": splice_netlist}
     record = spoil[arguments.spoil](arguments)
     with open(arguments.record, "w") as out:
         out.write(record + "\n")
