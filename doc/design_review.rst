@@ -13,9 +13,13 @@ plan and release 1.1 as built, and added DR-18 to DR-21. Its ERROR sequence
 held in every case tried; all four faults lie in how the change reaches the
 layout. The spare cells of release 1.3 were reviewed in the same way, from the
 requirements, the plan with its section on the spare cells, releases 1.1 and
-1.2 as built and the sign-off command's help, and added DR-22 to DR-25. Each
-row gives the failing case,
-the fix that went into the specification, and the test or run that covers it.
+1.2 as built and the sign-off command's help, and added DR-22 to DR-25. The
+metal-only ECO 3 (release 1.4) was reviewed from the requirements, the plan and
+release 1.3 as built, working through reads and writes of each size at 0x008,
+``ID`` reads in either cycle of an ERROR and after ``hresetn`` alone, scan
+shift and the 133 MHz grade. These held, and DR-26 to DR-28 were added. Each
+row gives the failing case, the fix that went into the specification, and the
+test or run that covers it.
 A row whose test does not exist yet says so.
 
 .. list-table::
@@ -299,3 +303,50 @@ A row whose test does not exist yet says so.
        spare flops joined on ``hclk`` and ``hresetn`` (3 with a clock tap,
        1 with a reset tap). ``spare-islands``
        checks each flop's domain against its reset source.
+   * - DR-26
+     - Specification and integration notes only in a patch. After release 1.4
+       the repository's interface specification would still say that every
+       access to 0x008 gets ERROR and reads 0, while the netlist answers a
+       read with OKAY and the ID. Software written from it would take the ID
+       read for a bus fault, and the bench patch could not be checked against
+       the repository's own specification.
+     - medium
+     - ``doc/interface.rst`` is edited in place, marked "from release 1.4":
+       the register table, the paragraph on mapped words, the ERROR classes
+       and the rows of requests that meet. Only the RTL, model and bench
+       changes are patches, applied after release 1.2's.
+     - The register test with ``eco/id_tb.patch`` checks reads of each size,
+       writes of each size, an ID read held from the first ERROR cycle into
+       the second, reads and writes in the second cycle, a W1C of
+       ``BUS_ERROR`` before an ID read and an ID read right after
+       ``hresetn`` alone, at RTL (sign-off's bench, both configurations) and
+       on the routed netlist (``make eco3-gate-registers``, which fails on
+       release 1.3's netlist through ``eco3-gate-registers-bad``).
+   * - DR-27
+     - Fanout limit of 8 left out of the patch. The read select reaches one
+       OR gate for each 1 bit of the ID and the error decode, 10 loads for
+       0x46421301, over the Liberty limit from one x1 spare, and ECO 1 found
+       6 of its 49 cone inputs on nets already at 8 loads.
+     - medium
+     - The patch is derived under the limit. Every tapped net's loads are
+       read from release 1.3's netlist and only nets with room are tapped.
+       The select is split through a spare ``buf_4`` and a spare ``buf_2``
+       of 5 loads each, counted in the targets.
+     - ``eco/id_patch.py`` lists each touched net with its loads before and
+       after and stops over 8 (``make eco3-patch-bad`` moves a tap onto a net
+       with 8 loads). Sign-off's electrical check in both ECO 3
+       configurations.
+   * - DR-28
+     - Tie wires over a used spare stay held. ECO 2's tie wires could run
+       over a neighbouring spare, and release 1.3's access check looked at
+       Metal1 only, so a held tie net's Metal2 over a used spare's pin would
+       leave no place for a Via1.
+     - medium
+     - The derivation names every tie net with a shape over a used spare's
+       footprint (2 here) and routes it again, counted in the targets. Before
+       the layout run the access check takes held Metal1, Via1 and Metal2
+       over every used spare's pins.
+     - ``make eco3-access`` passes on the 42 pins of the 15 chosen spares on
+       release 1.3's layout, and ``eco3-access-bad`` fails on a held net's
+       Metal2 drawn over a used spare. The ECO 3 route ends with no
+       violation and no unrouted pin.

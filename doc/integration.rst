@@ -13,8 +13,9 @@ from a clean clone of commit ``50c5c98``, built the layout that is handed off
 and signed it off at 120 MHz and at the 133 MHz grade, with its own checks.
 Run 016, at commit ``2dd8c73``, is the power and electromigration analysis of
 the same layout. Release 1.2 changes that layout by one functional ECO in
-the AHB slave, described in Release 1.2, and release 1.3 adds spare cells to
-it, described in Release 1.3: spare cells.
+the AHB slave, described in Release 1.2, release 1.3 adds spare cells to
+it, described in Release 1.3: spare cells, and release 1.4 uses 15 of them for
+the ``ID`` register, described in Release 1.4: the ID register.
 
 Outline and orientation
 =======================
@@ -638,6 +639,78 @@ density check run over the block's area, and the chip must meet the kit's
 density rules there, the global TopMetal2 density rule among them, which only
 the chip can meet. Sign-off's DRC of the block does not run the density
 rules.
+
+Release 1.4: the ID register
+============================
+
+Release 1.4 is release 1.3 with the read-only ``ID`` register at 0x008, made
+by metal alone from 15 spare cells. It reads 0x46421301: part number 0x4642,
+base-layer revision 0x13 (the base layers of release 1.3) and metal revision
+0x01. A read of any size at 0x008 to 0x00B gets OKAY and the word, and every
+write there gets ERROR and sets ``BUS_ERROR``, as *Fusion blender ports* gives
+it. Nothing else changes for the chip: pins, outline, clock trees, constraints
+and timing arcs are release 1.3's, and the base layers are the same, so only
+the metal masks below are made again.
+
+Masks to be made again
+----------------------
+
+``make mask-compare`` compares release 1.3's GDS and release 1.4's layer by
+layer (run 024). Every layer below Metal1 and every cell is unchanged, and so
+is the list of placed cells. Metal1 to Metal3 and Via1 and Via2 carry the new
+routes. Metal4, Metal5, Via3 and Via4 change only because three nets that
+the patch cuts (the error net and the D nets of ``hrdata[12]`` and
+``hrdata[30]``) lost their old wiring there, since a cut net is routed again
+as a whole. TopVia1, TopMetal1 and the layers above do not change.
+
+Spares used
+-----------
+
+===========  ======  ============================================  ==========================
+island       region  spares used                                   for
+===========  ======  ============================================  ==========================
+spare_i13    SW      ``nor2_0``, ``or2``, ``clock_buffer``         error net, ``hrdata[9]``,
+                                                                   ``read_id`` split
+spare_i14    middle  ``inv2_1``, ``nor2_0``, ``or2``               error net, ``read_id``,
+                                                                   ``hrdata[25]``
+spare_i26    middle  ``buf4``, ``or2``                             ``read_id`` split,
+                                                                   ``hrdata[12]``
+spare_i30    middle  ``or2``                                       ``read_id``
+spare_i09    SW      ``or2``                                       ``hrdata[30]``
+spare_i10    SW      ``or2``                                       ``hrdata[17]``
+spare_i12    SW      ``or2``                                       ``hrdata[22]``
+spare_i22    middle  ``or2``                                       ``hrdata[8]``
+spare_i27    middle  ``or2``                                       ``hrdata[26]``
+spare_i28    middle  ``or2``                                       ``hrdata[0]``
+===========  ======  ============================================  ==========================
+
+The ten islands have no ``or2`` left, and islands 13 and 14 lose a ``nor2``,
+island 13 its ``buf_2`` (``clock_buffer``) and island 26 its ``buf_4``. Every spare flop and
+every other spare cell is still tied and open. The island list in
+``build/eco3/flow/reports/islands.json`` marks each used spare with its pins'
+nets.
+
+The procedure as carried out
+----------------------------
+
+1. Patch the RTL, model and testbench in ``eco/``, synthesize, and let the
+   equivalence checker name the registers whose next state changed.
+2. Write the difference over nets of the frozen netlist, each tapped net with
+   room under the fanout limit of 8, map it onto the islands' kinds, take the
+   nearest free spare of each kind, and fix the targets (``make eco3-patch``).
+3. Prove the patched netlist equal to the new RTL before any layout
+   (``make eco3-proof``), and check that every used spare pin can be reached
+   past held Metal1, Via1 and Metal2 (``make eco3-access``).
+4. Join the spares, route only the named nets with every other net held,
+   unused spares barred to the patch's routes, and splice the routes back
+   (``make eco3``).
+5. Sign off both grades with ``[frozen]`` keeping ``base_layers``, run every
+   own check, list the masks, and run the register test on the routed
+   netlist (``make signoff``).
+
+For the next change, note that the patch took every ``or2`` near the register
+file, and that a net that a patch cuts is routed again whole, so it changes
+every layer it ran on.
 
 Measured figures
 ================

@@ -942,6 +942,99 @@ Fill cells are not counted. Every figure of release 1.2 is to be met again,
 and any slack, skew or EM figure that worsens is given in the run record with
 its amount and cause.
 
+Metal-only ECO 3: the ID register (release 1.4)
+===============================================
+
+Release 1.4 adds the read-only ``ID`` register at 0x008 (see the interface
+specification) by metal alone, on release 1.3's filled database
+(``build/eco2/flow/fill.def``). Only spare cells of the islands are used, and
+no cell is added, removed, moved or resized, fill included. The RTL, model and
+testbench changes are ``eco/id_rtl.patch``, ``eco/id_model.patch`` and
+``eco/id_tb.patch``, applied after release 1.2's patches to a copy in
+``build/eco3/src``. This record is the procedure that the next metal-only
+change follows.
+
+The patch
+---------
+
+``make eco3-patch`` derives the patch before any layout run.
+
+1. The patched RTL is synthesized as for ECO 1, and the equivalence checker
+   compares it with release 1.2's synthesized netlist. It names 12 registers
+   whose next state changed: ``hrdata`` bits 0, 8, 9, 12, 17, 22, 25, 26 and
+   30 (the 1 bits of 0x46421301), ``hreadyout``, ``hresp`` and
+   ``bus_error``.
+2. ``hreadyout``'s next state depends only on the AHB inputs, so
+   ``eco/id_patch.py`` simulates it in both netlists over all 2^19 patterns of
+   ``hsel``, ``hready``, ``htrans[1]``, ``hwrite``, ``hsize`` and ``haddr``.
+   The difference is one product term, the read of 0x008 (``read_id``).
+   The flop holds ``hreadyout`` inverted, so its D net in release 1.3 is
+   ``error_request`` itself (``eco1_net_11108``, read by ``hreadyout``,
+   ``hresp`` and ``bus_error``). The patch is ``error_request & !read_id`` on
+   that net and ``D | read_id`` on the D net of each changed ``hrdata`` bit.
+3. ``read_id`` is covered by existing nets whose function is a product of its
+   literals and which have room under the fanout limit of 8. Three nets serve:
+   ``eco1_net_10348`` (``haddr[11:5]`` not zero, 3 loads), ``eco1_net_10973``
+   (no read transfer, 1 load) and ``eco1_net_10361`` (``haddr[4:2]`` is not
+   010, 1 load).
+4. The patch is written as a module over those nets. ``read_id`` has 10 loads,
+   so it is split through a spare ``sg13g2_buf_4`` and a spare ``sg13g2_buf_2``
+   of 5 loads each, grouped by place. Synthesis restricted to the islands'
+   kinds maps the rest onto 13 cells: an ``or2`` and a ``nor2`` for
+   ``read_id``, an ``inv_2`` and a ``nor2`` for the error net, and nine
+   ``or2`` for the read data.
+5. Each gate gets the nearest free spare of its kind to the existing pins that
+   it joins, closest pair first, and south-west islands first among equals.
+   Gates that join only other patch gates go to the middle of their placed
+   neighbours. The islands hold one ``or2`` each, so the ten ``or2`` come
+   from ten islands, up to 560 um from the register file.
+6. Loads are counted on every net that the patch touches, from release 1.3's
+   netlist, and the derivation stops on any net over 8. Every tie net that
+   loses a load is named, and so is every tie net with a shape over a used
+   spare's footprint (ECO3-3).
+7. The patch is applied to release 1.3's netlist and proved equal to the
+   patched RTL's synthesized netlist before layout (``make eco3-proof``).
+
+======================================  ======  =============================================
+figure                                  target  how it is derived
+======================================  ======  =============================================
+spare cells used                        15      13 mapped cells and the two split buffers
+cells added, removed, moved, resized    0       metal only
+nets routed again                       45      15 new nets, 13 existing nets that the patch
+                                                taps or cuts, 16 tie nets that lose a load,
+                                                2 tie nets over a used spare, one of them both
+largest load on a touched net           5       ``read_id``'s two buffers
+``clk`` and ``hclk`` nets changed       0       no flop is added or moved
+======================================  ======  =============================================
+
+The list of gates, spares, loads before and after, and tie nets is written to
+``build/eco3/flow/patch/patch.txt``, and run 023 gives it.
+
+Building it
+-----------
+
+``make eco3`` works on the database in three steps, as ECO 1 and ECO 2 do.
+
+1. ``eco/eco3_connect.tcl`` cuts each used spare input from its tie net, joins
+   the spare pins to the patch's nets and moves the loads of the error net and
+   the nine ``hrdata`` D pins to the patched nets. Before it, the access check
+   (``make eco3-access``) confirms that every used spare pin has a Metal1
+   point clear of held Metal1, Via1 and Metal2.
+2. ``eco/eco3_route.tcl`` routes the 45 nets in two passes, each in a scratch
+   copy where every other net is special wiring, spliced back by
+   ``eco/splice_routes.py``. The patch's nets go first, with Metal2 barred over
+   every spare cell that they do not join, so that the unused spares stay
+   clear for the next change. The tie nets follow without the bars. Both
+   passes keep to Metal1 to Metal3, since every metal and via layer that
+   changes is a mask to be made again. Antenna faults would be mended by
+   routing; there were none.
+3. ``eco/eco3_final.tcl`` reads the layout back, checks placement, antennas,
+   wiring and design rules, checks every patch pin, writes the scan chains and
+   times the layout on its own extraction.
+
+The island list is written again with each used spare and its pins' nets, and
+the tie nets' loads as they now are (``reports/islands.json``).
+
 Memories
 ========
 
