@@ -163,3 +163,9 @@ eco3-layout: eco3
 
 eco3-handoff: eco3-layout
 	$(MAKE) $(ECO3_ON_LAYOUT) handoff
+
+# Picture of the layout with the islands marked, and the spares used in blue
+.PHONY: eco3-image
+
+eco3-image: eco3-handoff
+	$(PYTHON_EXE) eco/island_image.py $(ECO3_FLOW)/$(DESIGN).gds $(ECO3_FLOW)/reports/islands.json $(ECO3_FLOW)/$(DESIGN)_islands.png

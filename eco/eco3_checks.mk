@@ -7,7 +7,7 @@ ECO3_IN_TREE = -C $(ECO3_TREE) -o route -o handoff -o synth
 ECO3_CHECKS = $(ECO3_BUILD)/checks
 ECO3_BAD = $(ECO3_CHECKS)/bad
 
-.PHONY: eco3-access eco3-access-bad eco3-patch-bad eco3-tree eco3-islands eco3-wiring eco3-wiring-bad \
+.PHONY: eco3-access eco3-access-bad eco3-patch-bad eco3-tree eco3-islands eco3-islands-bad eco3-wiring eco3-wiring-bad \
 	eco3-model eco3-own-checks eco3-em
 
 # Pin access of the chosen spares on release 1.3's layout: held Metal1, Via1 and Metal2 over a
@@ -55,6 +55,22 @@ eco3-islands:
 	@mkdir -p $(ECO3_CHECKS)
 	@$(call SPARE_CHECK,$(ECO3_FLOW)/reports/islands.json,$(ECO3_FLOW)/fill.def $(SPARE_PENDING),$(ECO3_CHECKS)/spare_islands.log); \
 	status=$$?; cat $(ECO3_CHECKS)/spare_islands.log; exit $$status
+
+# A used spare's pin listed on another net must fail the island check
+eco3-islands-bad:
+	@$(call SPARE_FILES,$(ECO3_FLOW)/reports/islands.json $(ECO3_FLOW)/fill.def)
+	@mkdir -p $(ECO3_BAD)
+	@python3 -c 'import json, sys; islands = json.load(open(sys.argv[1])); \
+		cell = next(cell for island in islands["islands"] for cell in island["cells"] if "used" in cell); \
+		pin = sorted(cell["used"])[0]; cell["used"][pin] = "eco3_not_a_net"; \
+		json.dump(islands, open(sys.argv[2], "w")); print(cell["name"] + "/" + pin)' \
+		$(ECO3_FLOW)/reports/islands.json $(ECO3_BAD)/wrong-net.json > $(ECO3_BAD)/wrong-net.record
+	@if $(call SPARE_CHECK,$(ECO3_BAD)/wrong-net.json,$(ECO3_FLOW)/fill.def $(SPARE_PENDING),$(ECO3_BAD)/wrong-net.log); then \
+		echo "the island check passed a used pin on the wrong net"; exit 1; fi
+	@grep -q "^    $$(cat $(ECO3_BAD)/wrong-net.record) is on [^ ]*, the list gives eco3_not_a_net$$" $(ECO3_BAD)/wrong-net.log || \
+		{ echo "the island check failed for another reason:"; grep '^FAIL\|^    ' $(ECO3_BAD)/wrong-net.log | head -20; exit 1; }
+	@grep -A1 '^FAIL pins of the' $(ECO3_BAD)/wrong-net.log
+	@echo "a used pin listed on the wrong net fails the island check, as it should"
 
 # Every net that ECO 3 does not name keeps release 1.3's wiring; the clk and hclk trees are counted
 ECO3_WIRING = ECO_START_DEF=$(ECO3_START_DEF) ECO_DEF=$(ECO3_FLOW)/fill.def ECO_NETS=$(ECO3_FLOW)/reports/eco_nets.txt \
