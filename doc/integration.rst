@@ -648,9 +648,14 @@ by metal alone from 15 spare cells. It reads 0x46421301: part number 0x4642,
 base-layer revision 0x13 (the base layers of release 1.3) and metal revision
 0x01. A read of any size at 0x008 to 0x00B gets OKAY and the word, and every
 write there gets ERROR and sets ``BUS_ERROR``, as *Fusion blender ports* gives
-it. Nothing else changes for the chip: pins, outline, clock trees, constraints
-and timing arcs are release 1.3's, and the base layers are the same, so only
-the metal masks below are made again.
+it. For the chip, pins, outline, clock trees, constraints and the list of timing
+arcs are release 1.3's, and the base layers are the same, so only the metal
+masks below are made again. The AHB inputs now also reach the ID decode,
+whose ``or2`` spares lie far from the register file, so their setup
+requirement grows: ``haddr[2]`` needs 5.84 ns (rise) and 6.08 ns (fall)
+before ``hclk`` at slow in the timing models, where release 1.3 needed 4.79
+and 4.61 ns, still within the port budgets that sign-off checks. The views
+name commit ``e20d7be`` and run 024.
 
 Masks to be made again
 ----------------------

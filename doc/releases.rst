@@ -9,6 +9,48 @@ rebuilds its layout and signs it off. Below, each release is described as it
 was built, with the runs that signed it off. Run numbers refer to the records
 in ``runs/``, whose table is ``runs/runs.csv``.
 
+Release 1.4
+===========
+
+Release 1.4 is the commit whose message begins "Release 1.4". It is
+metal-only ECO 3 of release 1.3: the read-only ``ID`` register at 0x008
+(0x46421301: part 0x4642, base layers of release 1.3, metal revision 1), made
+from 15 spare cells of the islands, with no cell added, removed, moved or
+resized. The interface specification is edited in place, and the RTL, model
+and testbench changes are patches in ``eco/`` applied after release 1.2's.
+
+``make eco3`` derives the patch before any layout (``eco/id_patch.py``): the
+registers that changed, the ID read as one product term over the AHB inputs,
+three existing nets with room that give it, synthesis onto the islands'
+kinds, the nearest free spares, the loads of every touched net and the tie
+nets to route again. It proves the patched netlist equal to the new RTL,
+checks the used spares' pin access, joins the spares and routes the 45 named
+nets in two passes with every other net held (*Design specification*,
+Metal-only ECO 3, and run 023). The release has its own sign-off
+configurations at both rates (``signoff/fusion_blender_eco3.toml`` and
+``_eco3_133.toml``), with a ``[frozen]`` table keeping ``base_layers``, pins,
+pin order, outline and clock tree against release 1.3's layout, and the
+targets derived from the patch. ``make signoff-1.3`` keeps release 1.3's two
+configurations.
+
+``make signoff`` from a clean clone of commit ``e20d7be``, beside the folder
+that holds the specification's lock, built release 1.1's layout, ECO 1,
+ECO 2 and ECO 3, gave SIGNOFF PASS in both of release 1.4's configurations
+with the lock check passed (44 nets routed again against the target of 45,
+no cell changed, ``base_layers`` unchanged), and passed every own check on
+its layout in 2 hours 22 minutes (run 024). The mask comparison lists 9
+masks to be made again, Metal1 to Metal5 and Via1 to Via4. Every slack is
+within 0.4 ps of release 1.3's but the AHB read data path's, which falls from
++2.934 to +1.275 ns at slow through the far ``or2`` spares, and the clock
+trees' skew, the IR drop and the least EM margins are the same. The commits
+after ``e20d7be`` change only documents, the run records and the picture,
+and add two make targets (the picture and one bad input of the island
+check). ``make test`` in a fresh clone with an empty home passed in 25
+minutes 13 seconds at low priority beside run 024. The CI runs what it ran
+for release 1.3.
+
+Release 1.3's four open items stay open, each a row of ``signoff/pending``.
+
 Release 1.3
 ===========
 
@@ -165,7 +207,7 @@ Runs and commits
 ================
 
 Runs 010 to 013 are the 120 MHz releases. The later runs built and signed
-off the 133 MHz grade and the ECO.
+off the 133 MHz grade and the three ECOs.
 
 =====  ===========  ===============================================================
 run    commit       record
@@ -180,6 +222,11 @@ run    commit       record
 017    ``50c5c98``  ``make signoff`` from a clean clone, release 1.1, 2 grades
 018    ``7f56dad``  functional ECO 1 on release 1.1's filled layout
 019    ``94d1b55``  ``make signoff`` from a clean clone, release 1.2, 4 configurations
+020    ``f3fe745``  island plan and ECO 2 on release 1.2's filled layout
+021    ``f3fe745``  tap trial of ECO 2, at both rates
+022    ``0e9317a``  ``make signoff`` from a clean clone, release 1.3, 2 configurations
+023    ``e20d7be``  the ID patch and ECO 3 on release 1.3's filled layout
+024    ``e20d7be``  ``make signoff`` from a clean clone, release 1.4, 2 configurations
 =====  ===========  ===============================================================
 
 Test and sign-off targets
@@ -200,14 +247,19 @@ equal to that RTL.
 
 ``make signoff`` builds the whole block from synthesis through routing, the
 ECO stage and fill to the GDS and the hand-off views (``make handoff``), then
-functional ECO 1 on that layout and its views (``make eco1-handoff``). It
-runs the sign-off command on both layouts, each at 120 MHz and 133 MHz, then
-the project's own checks on release 1.1's layout and the same on the ECO's
-(``make eco1-own-checks``, with the sky130 reference and the proofs of the
-patched RTL). The ECO has two checks of its own. Every net that the ECO does
-not name keeps release 1.1's wiring (``make eco-wiring``), and each new
-flop's clock reaches ``hclk`` through the clock gates that the patched
-netlist has (``make eco-clock-trace``).
+functional ECO 1, ECO 2 and ECO 3 on that layout in turn, each with its views.
+It runs the sign-off command on release 1.4's layout at 120 MHz and 133 MHz,
+then the project's own checks on it (``make eco3-own-checks``, with the
+sky130 reference and the proofs of the patched RTL). Those of ECO 3 come
+first: the used spares' pin access, the island list with the used spares, the
+wiring against release 1.3, the masks to be made again from the GDS
+comparison (``make mask-compare``), the register test on the routed netlist
+(``make eco3-gate-registers``) and the patched model's tests. ``make
+signoff-1.3`` and ``make signoff-1.2`` sign releases 1.3, 1.1 and 1.2 off in
+their own configurations with their own checks. ECO 1 has two checks of its
+own. Every net that it does not name keeps release 1.1's wiring (``make
+eco-wiring``), and each new flop's clock reaches ``hclk`` through the clock
+gates that the patched netlist has (``make eco-clock-trace``).
 
 The own checks on release 1.1's layout are:
 
@@ -239,6 +291,22 @@ The *Integration notes* (Known weaknesses) explain those that concern the
 chip: the hold margin at the fast corner, the single nominal extraction, the
 assumed chip feed with the rules that were not run, the EM assumptions and
 the random cycles of the RTL comparison. The others follow here.
+
+* ECO 3 changes 9 masks, Metal1 to Metal5 and Via1 to Via4. The new routes
+  keep to Metal1 to Metal3, but three nets that the patch cuts had wires on
+  Metal4 and Metal5, and a cut net is routed again whole (run 023). Trimming
+  only the cut segment would have saved four masks.
+* The islands hold one ``or2`` each, so nine of the ten ``or2`` that the patch
+  needs come from islands up to 560 um from the register file. The AHB read
+  data path's slack at slow falls from +2.934 to +1.275 ns, and the D net of
+  ``hrdata[22]`` switches in 1.92 ns at slow, within the Liberty's 2.51 ns
+  (run 024). The next change near the register file has no ``or2`` left there.
+* The derivation covers a change whose difference on the AHB side is one
+  product term of the AHB inputs, with the error net and the read data's D
+  nets as the places to patch. A later change needs its own.
+* Blocking Metal2 over the unused spares makes the router report shorts
+  between the blockages and the held tie wires inside those cells, in the
+  scratch copy only; the final check of the spliced layout has none.
 
 * 166 flops in the middle of the north channel and the gap of row N2 beside
   it are up to 288.1 um from an island, against 200 um. The vertical Metal2

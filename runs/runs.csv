@@ -19,3 +19,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 020-eco2,eco2 own timing 7.5 ns,0.159,0.00,0.082,0,0,2444500
 021-tap-trial,trial slack 133 MHz,0.176,0.00,0.061,0,0,2444500
 022-release-1.3,signoff,0.179,0.00,0.061,0,0,2444500
+023-eco3,eco3 own timing 7.5 ns,0.159,0.00,0.082,0,0,2444500
+024-release-1.4,signoff,0.179,0.00,0.061,0,0,2444500

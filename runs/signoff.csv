@@ -83,3 +83,31 @@ fusion_blender_eco2_133,setup_slack_ns,0.179416
 fusion_blender_eco2_133,synth_cells,44354
 fusion_blender_eco2_133,timed_endpoints,33897
 fusion_blender_eco2_133,wire_length_um,2.79192e+06
+fusion_blender_eco3,bench_cycles_per_kpixel,1353
+fusion_blender_eco3,cell_area_um2,941285
+fusion_blender_eco3,core_area_um2,4.38368e+06
+fusion_blender_eco3,die_area_um2,4.61435e+06
+fusion_blender_eco3,excepted_endpoints,3708
+fusion_blender_eco3,exceptions,16
+fusion_blender_eco3,hold_slack_ns,0.060845
+fusion_blender_eco3,max_delays_ns,48.333
+fusion_blender_eco3,period_ns,8.333
+fusion_blender_eco3,power_mw,63.6535
+fusion_blender_eco3,setup_slack_ns,1.01241
+fusion_blender_eco3,synth_cells,44326
+fusion_blender_eco3,timed_endpoints,33897
+fusion_blender_eco3,wire_length_um,2.80079e+06
+fusion_blender_eco3_133,bench_cycles_per_kpixel,1353
+fusion_blender_eco3_133,cell_area_um2,941285
+fusion_blender_eco3_133,core_area_um2,4.38368e+06
+fusion_blender_eco3_133,die_area_um2,4.61435e+06
+fusion_blender_eco3_133,excepted_endpoints,3708
+fusion_blender_eco3_133,exceptions,16
+fusion_blender_eco3_133,hold_slack_ns,0.060845
+fusion_blender_eco3_133,max_delays_ns,47.5
+fusion_blender_eco3_133,period_ns,7.5
+fusion_blender_eco3_133,power_mw,70.6874
+fusion_blender_eco3_133,setup_slack_ns,0.179415
+fusion_blender_eco3_133,synth_cells,44326
+fusion_blender_eco3_133,timed_endpoints,33897
+fusion_blender_eco3_133,wire_length_um,2.80079e+06
