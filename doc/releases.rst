@@ -46,8 +46,9 @@ trees' skew, the IR drop and the least EM margins are the same. The commits
 after ``e20d7be`` change only documents, the run records and the picture,
 and add two make targets (the picture and one bad input of the island
 check). ``make test`` in a fresh clone with an empty home passed in 25
-minutes 13 seconds at low priority beside run 024. The CI runs what it ran
-for release 1.3.
+minutes 13 seconds at low priority beside run 024, and in a fresh clone of
+commit ``100c7c4``, whose code is the release's, on an otherwise idle machine
+in 23 minutes 25 seconds. The CI runs what it ran for release 1.3.
 
 Release 1.3's four open items stay open, each a row of ``signoff/pending``.
 

@@ -108,5 +108,7 @@ skew are unchanged.
 What went unchecked
 ===================
 
-* ``make test`` was run beside this run, not on an idle machine, for its time.
+* ``make test`` ran beside this run at low priority (25 minutes 13 seconds),
+  and again on an otherwise idle machine in a fresh clone of ``100c7c4``
+  after it (23 minutes 25 seconds).
 * The mask list rests on the flattened GDS; the masks were not made.
