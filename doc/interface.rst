@@ -161,10 +161,11 @@ offset   name             access  reset       fields
                                               ``COPY_PENDING``, bit 3 ``SIZE_ERROR`` (W1C), bit 4
                                               ``COMMIT_LOST`` (W1C), bit 5 ``WEIGHTS_VALID``, bit 6
                                               ``BUS_ERROR`` (W1C, from release 1.2)
-0x008    ``ID``           R       0x46421301  from release 1.4, a constant: bits 31:16 part number
-                                              0x4642, bits 15:8 base-layer revision 0x13 (the
-                                              base layers of release 1.3), bits 7:0 metal
-                                              revision 0x01 (release 1.4). Every write gets ERROR
+0x008    ``ID``           R       0x46422000  from release 1.4, a constant: bits 31:16 part number
+                                              0x4642, bits 15:8 base-layer revision 0x20, bits 7:0
+                                              metal revision 0x00 (from release 2.0). Release 1.4
+                                              read 0x46421301 (base-layer revision 0x13, metal
+                                              revision 0x01). Every write gets ERROR
 0x00C    ``FRAME_COUNT``  RW      0           bits 15:0, frames to run after the set is taken
 0x010    ``OUT_SIZE``     RW      0           bits 10:0 width ``W``, bits 26:16 height ``H``
 0x014    ``SRC_SIZE``     RW      0           bits 10:0 width ``SW``, bits 26:16 height ``SH``
