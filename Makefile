@@ -24,26 +24,33 @@ include eco/id_bench.mk
 include checks/masks.mk
 include eco/eco3_checks.mk
 include checks/eco.mk
+include rev2/rev2.mk
+include rev2/bench.mk
+include checks/rev2.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
-# Release 1.4, ECO 3 with the ID register, signs off at the specified 120 MHz and at the 133 MHz
-# grade. Releases 1.1 to 1.3 keep their configurations, run by signoff-1.2 and signoff-1.3.
-SIGNOFF_GRADES = $(DESIGN)_eco3 $(DESIGN)_eco3_133
+# Release 2.0, new base layers with the spares designed in, signs off at the specified 120 MHz and
+# at the 133 MHz grade. Releases 1.1 to 1.4 keep their configurations, run by signoff-1.2 to
+# signoff-1.4.
+SIGNOFF_GRADES = $(DESIGN)_rev2 $(DESIGN)_rev2_133
+SIGNOFF_GRADES_14 = $(DESIGN)_eco3 $(DESIGN)_eco3_133
 SIGNOFF_GRADES_13 = $(DESIGN)_eco2 $(DESIGN)_eco2_133
 SIGNOFF_GRADES_12 = $(DESIGN) $(DESIGN)_133 $(DESIGN)_eco1 $(DESIGN)_eco1_133
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test ci model-test cases cases-check grade-design-check grade-design-check-bad bench bench-133 xcheck xcheck-bad
+.PHONY: help test ci model-test cases cases-check grade-design-check grade-design-check-bad bench bench-133 xcheck xcheck-bad xcheck-rev2
 
 help:
-	@echo "make test        the CI run: model, cases, bench, coverage and mutants, flow through placement with its checks"
-	@echo "make signoff     release 1.1, ECO 1, ECO 2 and ECO 3 (release 1.4) from RTL to GDS, the sign-off command at 120 and 133 MHz on release 1.4, and its own checks"
+	@echo "make test        the CI run: model, cases, release 2.0's bench with coverage and mutants, its flow through placement with its checks"
+	@echo "make signoff     release 1.1, ECO 1 to ECO 3 and release 2.0 from RTL to GDS, the sign-off command at 120 and 133 MHz on release 2.0, and its own checks"
+	@echo "make signoff-1.4 release 1.4 signed off in its two configurations, with its own checks"
 	@echo "make signoff-1.3 release 1.3 signed off in its two configurations, with its own checks"
 	@echo "make signoff-1.2 releases 1.1 and 1.2 signed off in their four configurations, with their own checks"
 	@echo "make eco1        functional ECO 1 on release 1.1's filled layout, in build/eco1; make eco1-handoff for its views"
 	@echo "make eco2        ECO 2, the spare-cell islands, on release 1.2's filled layout, in build/eco2; make eco2-handoff for its views"
 	@echo "make eco2-trial  the tap trial: a copy of release 1.3 with every spare flop joined to its taps, checked and not released"
 	@echo "make eco3        ECO 3, the read-only ID register from spare cells, on release 1.3's filled layout, in build/eco3"
+	@echo "make rev2        release 2.0, new base layers with the spare islands placed before placement, in build/rev2"
 	@echo "make handoff     the final layout's GDS and views in build/handoff, with their manifest"
 	@echo "make eco-loop    the ECO stage on sign-off's parasitics, then make signoff again"
 	@echo "make em          power by corner, feed-point currents and electromigration of the final layout"
@@ -51,7 +58,9 @@ help:
 
 test: ci
 
-ci: model-test cases-check grade-design-check grade-design-check-bad bench bench-133 ci-flow ci-flow-bad-sdc equiv early check-floorplan check-floorplan-bad xcheck xcheck-bad eco1-ci
+# Release 2.0's bench at both rates carries ECO 1's and the ID's tests, and its flow runs through
+# detailed placement with the islands and the reset trees
+ci: model-test cases-check grade-design-check grade-design-check-bad rev2-bench rev2-bench-133 rev2-ci xcheck-rev2 xcheck-bad
 	@echo "ci: all steps passed"
 
 # Reference model and generated cases
@@ -73,6 +82,7 @@ grade-design-check:
 	python3 signoff/grade_design.py --period 7.5 --out signoff/design_133.json --check
 	python3 signoff/grade_design.py --design eco/design.json --period 7.5 --out eco/design_133.json --check
 	python3 signoff/grade_design.py --design eco/design_eco3.json --period 7.5 --out eco/design_eco3_133.json --check
+	python3 signoff/grade_design.py --design rev2/design.json --period 7.5 --out rev2/design_133.json --check
 
 grade-design-check-bad:
 	@if python3 signoff/grade_design.py --period 7.4 --out signoff/design_133.json --check; then \
@@ -94,8 +104,12 @@ xcheck:
 xcheck-bad:
 	tools/four_state_check.sh --bad
 
+# The same run on release 2.0's RTL and bench
+xcheck-rev2: rev2-tree
+	$(MAKE) -C $(REV2_TREE) xcheck
+
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-.PHONY: handoff signoff signoff-1.2 signoff-1.3 signoff-run own-checks eco-loop
+.PHONY: handoff signoff signoff-1.2 signoff-1.3 signoff-1.4 signoff-run own-checks eco-loop
 # Each view names the commit it was built from and the run, given as HANDOFF_RUN. The commit is
 # read once, when make starts, and passed to every sub-make, so that a run record written by the
 # sign-off step does not mark later views as built from a changed tree.
@@ -115,11 +129,18 @@ handoff: gds views
 
 # Whole sign-off from a clean checkout: layout to GDS and views, the command on what is handed
 # off, and the own checks. Every step runs, and the target fails if any of them did.
-signoff: handoff eco1-handoff eco2-handoff eco3-handoff
+signoff: eco3 rev2-handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) eco3-own-checks || status=1; \
+	$(MAKE) rev2-own-checks || status=1; \
 	echo "signoff: verdicts in $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)/report.json)"; exit $$status
+
+# Release 1.4 as it was signed off
+signoff-1.4: handoff eco1-handoff eco2-handoff eco3-handoff
+	@status=0; \
+	$(MAKE) signoff-run SIGNOFF_GRADES="$(SIGNOFF_GRADES_14)" || status=1; \
+	$(MAKE) eco3-own-checks || status=1; \
+	echo "signoff-1.4: verdicts in $(foreach grade,$(SIGNOFF_GRADES_14),build/signoff/$(grade)/report.json)"; exit $$status
 
 # Release 1.3 as it was signed off
 signoff-1.3: handoff eco1-handoff eco2-handoff
