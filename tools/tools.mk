@@ -26,6 +26,8 @@ EQUIV_WALL ?= 3600
 EQUIV_VERSION = $(shell $(EQUIV) --version)
 EQUIV_RTL_TEMPLATE = tools/eqcheck_rtl.yaml
 EQUIV_LAYOUT_TEMPLATE = tools/eqcheck_layout.yaml
+# A layout with spare flops that the synthesized netlist lacks, compared from the reset
+EQUIV_LAYOUT_SPARES_TEMPLATE = tools/eqcheck_layout_spares.yaml
 
 # Each is one shell command. The checker refuses linked paths and inputs in its own folder, so
 # a job runs in the real folder with its inputs one level down.
