@@ -169,6 +169,12 @@ rev2-em:
 	@diff $(EM_TABLES) $(EM_BUILD)/power_em.rst || true
 	@echo "em: $(EM_BUILD)/em_report.txt"
 
+# The layout's proof with its spare flops, on a netlist with one inverter made a buffer, must fail
+.PHONY: rev2-equiv-bad
+rev2-equiv-bad:
+	$(MAKE) --no-print-directory $(REV2_ON_LAYOUT) equiv-bad RTL_LIST=$(REV2_SRC)/files_ihp.f \
+		EQUIV_LAYOUT_TEMPLATE=$(EQUIV_LAYOUT_SPARES_TEMPLATE) -o handoff -o synth
+
 # Own checks
 # $(call rev2_step,name,command)
 rev2_step = echo "rev2: $(1)"; { $(2); } || failed="$$failed $(1)";
@@ -197,7 +203,8 @@ rev2-own-checks: rev2-handoff rev2-tree
 	$(call rev2_step,xcheck,$(MAKE) $(REV2_IN_TREE) xcheck) \
 	$(call rev2_step,tb-ring,$(MAKE) $(REV2_IN_TREE) tb-ring) \
 	$(call rev2_step,equiv,rm -f $(REV2_FLOW)/func/$(DESIGN).v && \
-		$(MAKE) $(REV2_ON_LAYOUT) equiv RTL_LIST=$(REV2_SRC)/files_ihp.f -o handoff -o synth) \
+		$(MAKE) $(REV2_ON_LAYOUT) equiv RTL_LIST=$(REV2_SRC)/files_ihp.f EQUIV_LAYOUT_TEMPLATE=$(EQUIV_LAYOUT_SPARES_TEMPLATE) \
+			-o handoff -o synth) \
 	$(call rev2_step,handoff-lef,$(MAKE) $(REV2_IN_TREE) handoff-lef) \
 	$(call rev2_step,handoff-sdc,$(MAKE) $(REV2_IN_TREE) handoff-sdc) \
 	$(call rev2_step,handoff-liberty,$(MAKE) $(REV2_IN_TREE) handoff-liberty HANDOFF_CHECK_OUTPUTS="$(HANDOFF_CHECK_OUTPUTS) hreadyout hresp") \
