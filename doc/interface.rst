@@ -195,12 +195,13 @@ is fixed by the metal layers, and ``hresetn`` does not change it: a read
 returns the word from the first transfer after reset. The part number stays
 0x4642 in every spin. The base-layer revision names the release whose base
 layers (wells, diffusion, poly and contacts) the part has, in binary-coded
-decimal: 0x13 for the base of release 1.3, which releases from 1.3 keep. The
-metal revision counts the metal-only changes on that base, 0x01 for release
-1.4. A later metal-only change raises it by metal alone, with spare cells; a
-change of the base layers sets a new base-layer revision and the metal
-revision back to 0x00. Releases up to 1.3 have no ``ID``: a read of 0x008
-gets ERROR there (1.2, 1.3) or returns 0 (1.1).
+decimal: 0x20 for the new base of release 2.0 (0x13 in release 1.4, on the
+base of release 1.3). The metal revision counts the metal-only changes on
+that base: 0x00 for release 2.0 (0x01 for release 1.4). A later metal-only
+change raises it by metal alone, with spare cells; a change of the base
+layers sets a new base-layer revision and the metal revision back to 0x00.
+Releases up to 1.3 have no ``ID``: a read of 0x008 gets ERROR there (1.2,
+1.3) or returns 0 (1.1).
 
 Status
 ------
