@@ -108,10 +108,10 @@ rev2-detail_place: rev2-scan_stitch
 
 rev2-place: rev2-detail_place
 
-# Clock trees, repair and routing: release 1.1's scripts. The last repairs size the SRAM clock
-# buffers first.
+# Clock trees, repair and routing: release 1.1's scripts. The clock drivers are spread after the
+# trees, and the last repairs set the SRAM clock leads again first.
 rev2-cts: rev2-detail_place
-	$(call rev2_layout,cts,flow/cts.tcl,$(REV2_FLOW)/detail_place.odb)
+	$(call rev2_layout,cts,rev2/cts.tcl,$(REV2_FLOW)/detail_place.odb,flow/cts.tcl rev2/settings.tcl)
 
 rev2-repair: rev2-cts
 	$(call rev2_layout,repair,flow/repair.tcl,$(REV2_FLOW)/cts.odb)

@@ -35,3 +35,9 @@ set macro_clock_late 0.01
 # The SRAM reads bind at 133 MHz: 0.4 ns of lead on extracted wires leaves them about 0.1 ns
 # more than 0.3 ns, and the skew stays under 0.5 ns.
 set macro_clock_eco_lead 0.4
+
+# Clock drivers
+# Sites kept free beside each of the strongest clock drivers, so that a Metal1 rail between two
+# feeds serves fewer of them
+set clock_driver_masters {sg13g2_inv_16 sg13g2_buf_16}
+set clock_driver_padding 16
