@@ -17,7 +17,11 @@ requirements, the plan with its section on the spare cells, releases 1.1 and
 metal-only ECO 3 (release 1.4) was reviewed from the requirements, the plan and
 release 1.3 as built, working through reads and writes of each size at 0x008,
 ``ID`` reads in either cycle of an ERROR and after ``hresetn`` alone, scan
-shift and the 133 MHz grade. These held, and DR-26 to DR-28 were added. Each
+shift and the 133 MHz grade. These held, and DR-26 to DR-28 were added. The
+new base layers of release 2.0 were reviewed from the requirements, the plan
+and release 1.4 as built, working through the frozen start, the outline, the
+reset tree and the equivalence with spare flops on chains. These held, and
+DR-29 to DR-33 were added. Each
 row gives the failing case, the fix that went into the specification, and the
 test or run that covers it.
 A row whose test does not exist yet says so.
@@ -350,3 +354,59 @@ A row whose test does not exist yet says so.
        release 1.3's layout, and ``eco3-access-bad`` fails on a held net's
        Metal2 drawn over a used spare. The ECO 3 route ends with no
        violation and no unrouted pin.
+   * - DR-29
+     - Nothing keeps wires off the spare pins. A placement halo keeps cells
+       away but not wires, and in release 1.3 the memories' vertical Metal2
+       in the north channel left no clear run longer than 27 sites, where a
+       spare flop needs 37.
+     - high
+     - Routing obstructions on Metal1, Via1 and Metal2 over every island,
+       widened by a site and the spacing, with a hole at each pin that must
+       be wired, while the block is routed. They are removed before fill.
+       The north channel is judged at global route.
+     - The release 2.0 island check (``make rev2-islands-check``) passes on
+       the final layout with no other net's Metal1, Via1 or Metal2 over a
+       spare and every spare pin reachable, and ``rev2-islands-check-bad``
+       fails on a Metal2 segment drawn across a spare. ``make
+       rev2-north-channel`` finds no gcell over capacity in the north
+       channel at global route, and ``rev2-north-channel-bad`` fails on one.
+   * - DR-30
+     - The 200 um rule is blind to the clock domain. Islands with only
+       ``hclk`` spare flops in the south-west would leave the crossings'
+       ``clk`` flops there without a ``clk`` spare, and metal cannot move a
+       spare flop to another clock.
+     - medium
+     - The target is per domain. An island near ``hclk`` flops holds one
+       ``clk`` and one ``hclk`` spare flop.
+     - The island check measures the distance in each domain and names the
+       worst flop of each; ``rev2-islands-check-bad`` fails on an ``hclk``
+       flop moved beyond 200 um of every ``hclk`` spare.
+   * - DR-31
+     - CI over its 20-minute aim once the ECO 1 check joined it, and the
+       island stage adds placements.
+     - medium
+     - CI runs release 2.0's bench at both rates, which carries ECO 1's and
+       the ID's tests, and release 2.0's flow through detailed placement
+       with the proof of its synthesized netlist, in place of release 1.1's
+       bench and flow and the ECO 1 check.
+     - ``make test`` in a fresh clone on an idle machine, its time in the
+       release run's record.
+   * - DR-32
+     - Islands fixed from a trial placement with no margin. The real
+       placement works round the fixed islands, and a flop at 195 um in the
+       trial can end past 200 um.
+     - low to medium
+     - Islands are planned at 180 um, the island stage places the design
+       round them and measures 200 um after detailed placement, and plans
+       again before global placement while a flop misses.
+     - The island stage's rounds in the run record (the first missed 3
+       flops), the same measurement after the flow's detailed placement, and
+       the island check on the final layout.
+   * - DR-33
+     - The bench self-test's ID fault would no longer fire. ``eco/id_tb.patch``
+       injects its ``id_word`` fault only on 0x46421301.
+     - low
+     - ``rev2/id_tb.patch`` moves the injection and its expected message to
+       0x46422000.
+     - ``make rev2-selftest`` on release 2.0's bench, with ``id_word``
+       caught.

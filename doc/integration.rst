@@ -717,6 +717,148 @@ For the next change, note that the patch took every ``or2`` near the register
 file, and that a net that a patch cuts is routed again whole, so it changes
 every layer it ran on.
 
+Release 2.0: new base layers
+============================
+
+Release 2.0 is a full mask set: new base layers for release 1.4's function,
+with the spare islands designed in, every spare flop on its domain's clock
+tree, reset and scan chain, and the two resets on designed trees. For the
+chip it replaces release 1.4 in place. The outline (2630.88 x 1753.92 um),
+the 244 signal pins with their shapes, edges and order, the port budgets and
+both grades are release 1.4's, and sign-off's ``[frozen]`` table checks the
+pins, their order and the outline against release 1.4's layout. The views
+name commit ``ebcb357`` and run 027.
+
+What changes for the chip:
+
+* ``ID`` reads 0x46422000: part 0x4642, base-layer revision 0x20, metal
+  revision 0x00. Every other register and port behaves as in release 1.4.
+* The scan chains are longer, since the spare flops are on them. The chip's
+  test program must take the new lengths and the new netlist's patterns.
+* The timing models keep release 1.4's arcs, with new values (below).
+* Power, IR drop and EM margins are those of a new layout (below).
+* Every mask is made again.
+
+=====  ======  =========================  =========================
+chain  clock   flops, release 2.0         flops, release 1.4
+=====  ======  =========================  =========================
+0      clk     949                        927
+1      clk     947                        925
+2      clk     947                        925
+3      clk     948                        926
+4      clk     947                        925
+5      clk     947                        925
+6      clk     948                        926
+7      hclk    894                        884
+=====  ======  =========================  =========================
+
+The timing models have the same arcs as release 1.4's. Their values move
+with the new layout; at slow, rising, with ``clk`` at 8.333 ns:
+
+=============================================  ===========  ===========
+arc                                            release 1.4  release 2.0
+=============================================  ===========  ===========
+``fetch_rsp_valid`` setup to ``clk``           -0.986 ns    -0.884 ns
+``sv_data[0]`` setup to ``clk``                -0.770 ns    -0.701 ns
+``out_ready`` setup to ``clk``                 +0.114 ns    +0.227 ns
+``haddr[2]`` setup to ``hclk``                 5.838 ns     3.585 ns
+``haddr[2]`` hold to ``hclk``                  0.133 ns     0.176 ns
+``clk`` to ``fetch_req_valid``                 2.538 ns     2.472 ns
+``clk`` to ``out_data[3]``                     2.415 ns     2.627 ns
+``hclk`` to ``hrdata[0]``                      1.371 ns     1.441 ns
+``hclk`` to ``hresp``                          1.380 ns     1.452 ns
+=============================================  ===========  ===========
+
+The ``ID`` decode is base logic again, so ``haddr[2]`` needs 2.3 ns less
+setup than in release 1.4, and the outputs come up to 0.21 ns later, all
+within the port budgets that sign-off checks (run 027). The models agree with
+the block's own timing to 6.4 ps at slow, 3.2 ps at typical and 1.7 ps at
+fast over 40 arcs a corner.
+
+Power and EM of the new layout, from ``make em`` in run 027:
+
+==========================================  ===================  ===================
+figure                                      120 MHz              133 MHz
+==========================================  ===================  ===================
+power, workload, typical (fast)             57.7 mW (73.6 mW)    64.1 mW (81.8 mW)
+power, vectorless bound, fast               255.3 mW, 193.4 mA   283.3 mW, 214.6 mA
+largest feed-point current, bound           1.32 mA (``VDD``)    1.46 mA (``VDD``)
+static IR drop, worst rail (sign-off)       0.129% (1.55 mV)     0.144% (1.72 mV)
+least EM margin, supply grid, bound         1.26, Metal1 rail    1.14, Metal1 rail
+least EM margin, supply grid, workload      1.81, Metal1 rail    1.63, Metal1 rail
+least EM margin, clock nets                 1.93, gated branch   1.74, gated branch
+==========================================  ===================  ===================
+
+Against release 1.4 the bound rises by 1.9 and 2.1 mW and the workload power
+by 2.1 and 2.4 mW at fast, since 164 spare flops are now on the clock trees.
+The grid's least margin under the bound improves, and those under the
+workload and on the clock nets fall (2.05 and 1.85, 2.19 and 1.97 in release
+1.4). The tables of the *Power and reliability* section remain release 1.1's.
+
+Spare islands
+-------------
+
+82 islands hold 1,484 spare cells and 358 tie cells. 72 of them, over the
+middle band, the north channel, the south-east channel and the gaps between
+the memories, hold two ``clk`` spare flops, and 10 in the south-west, around
+the register file and the crossings, hold one ``clk`` and one ``hclk`` spare
+flop. Every functional flop has an island with a spare flop of its own clock
+within 200 um (192.9 um at most on ``clk`` and 183.2 um on ``hclk``, run
+027). An island of the ``clk`` kind holds 21 cells in 4 rows, one of the
+``hclk`` kind 33 cells in 5 rows, with 4 each of ``and2``, ``or2`` and
+``a21oi`` for changes across a 32-bit bus:
+
+============================================  =====  ======
+cells                                         clk    hclk
+============================================  =====  ======
+``sg13g2_sdfrbpq_1``                          2      2
+``nand2_1``, ``nor2_1``, ``inv_2``            2      2
+``and2_1``, ``or2_1``, ``a21oi_1``            1      4
+``o21ai_1``, ``mux2_1``, ``xor2_1``,          1      1
+``xnor2_1``, ``buf_4``, ``buf_2``
+``sg13g2_tielo``                              4      7
+============================================  =====  ======
+
+The island list, ``build/rev2/flow/reports/islands.json``, gives each
+island's box, centre and cells with their places. Cells are named
+``spare_iNN_KIND``, tie cells ``spare_iNN_tie_K`` and tie nets
+``spare_iNN_lo_K``.
+
+Connections
+-----------
+
+* A spare flop's CLK is a sink of its domain's tree, ungated and balanced
+  with the functional flops. RESET_B is on its domain's reset tree, the
+  core's synchronized reset for ``clk`` and ``hresetn`` for ``hclk``, and
+  SCE on ``scan_en``. The flop sits in its domain's chain by place, so the
+  chip's scan test covers it, and its Q drives the next scan input, through
+  at most two hold cells. D is tied low by a tie cell of its island.
+* Every input of a combinational spare is tied low by its island, at most 8
+  inputs a tie cell, and its output is open.
+* No other net's Metal1, Via1 or Metal2 lies over a spare cell, one site and
+  the spacing around it included, and every spare pin has an access point
+  clear of other nets. The island's own nets reach their pins from Metal3.
+
+A metal-only change with a spare flop
+-------------------------------------
+
+1. Take a spare flop of the right clock within 200 um of the logic that it
+   joins. Its clock, reset and chain need no change.
+2. Cut D off the island's tie net and join it to the new logic, built from
+   the island's combinational spares.
+3. Join the new loads to Q's net. Q already drives the next scan input, and
+   a ``sg13g2_sdfrbpq_1`` drives little, so more than a few loads or a long
+   net go through one of the island's ``buf_4``, within the fanout limit of
+   8.
+4. Route only the changed nets and the tie nets that lose a load, with every
+   other net held, as ECO 3 did, and sign off with ``[frozen]`` keeping
+   ``base_layers``. The chain lengths and the flop's place in its chain do
+   not change, but the patterns of the chip's scan test must come from the
+   new netlist, since the flop now holds state.
+
+A combinational spare is used as in release 1.4: cut its inputs off the tie
+net and route them and its output to the logic.
+
 Measured figures
 ================
 

@@ -1035,6 +1035,237 @@ Building it
 The island list is written again with each used spare and its pins' nets, and
 the tie nets' loads as they now are (``reports/islands.json``).
 
+Release 2.0: new base layers
+============================
+
+Release 2.0 builds the base layers again for release 1.4's function. The spare
+islands are placed before global placement, every spare flop is on its
+domain's clock tree, reset and scan chain from the start, and the two resets
+reach their flops through designed trees. The outline, pins, pin order, port
+budgets and both grades stay as in release 1.4, so the block drops into the
+chip in its place. The RTL, model and testbench are release 1.4's copy with
+``rev2/id_rtl.patch``, ``rev2/id_model.patch`` and ``rev2/id_tb.patch``
+applied last. They set ``ID`` to 0x46422000 and move the bench self-test's
+``id_word`` fault to that value. ``make rev2-src`` builds the copy in
+``build/rev2/src``, and the sky130 reference synthesizes the same copy.
+
+Synthesis, floorplan, scan swap, power grid, clock trunk, clock trees with the
+grade's SRAM clock lead, repair and routing are release 1.1's scripts and
+settings at 7.5 ns, run in ``build/rev2/flow``. Five stages are new or
+changed (``rev2/``): the islands, global placement round them, detailed
+placement with the reset trees, the clock trees with their strongest drivers
+kept apart, the ECO stage, which sets the SRAM clock leads again on extracted
+wires, and fill with the keep-outs removed.
+
+Island plan
+-----------
+
+``rev2/island_trial.tcl`` places the power-grid database globally with the
+flow's own commands and writes every functional flop's place and clock.
+``rev2/islands.py`` then picks islands one at a time. A candidate is every
+4.32 um along every row where the island's block of rows fits without
+crossing a Metal5 strap row, and between two TopMetal1 straps, whose via
+stacks reach every rail at a 37.8 um pitch. Each step takes the candidate that
+covers the most flops not yet covered within 180 um (Manhattan, cell centre
+to island centre) by a spare flop of their own clock. A candidate with an
+uncovered ``hclk`` flop in reach becomes an island with one ``clk`` and one
+``hclk`` spare flop, any other one with two ``clk`` spare flops (R2-2).
+Islands that the others make redundant are then dropped.
+
+The 20 um below the 200 um target is room for the placer, and the island stage
+measures it rather than trusting it (R2-4). ``rev2/islands.tcl`` fixes the
+islands, places the design globally and in detail round them, and measures
+every flop at 200 um. If a flop misses, every place that a flop took in that
+placement becomes a target of its own at 180 um, more islands are added, and
+the stage runs again, at most six rounds. For release 2.0 the first round's
+68 islands left 3 flops over 200 um (the farthest ``clk`` flop at 214.6 um),
+and the second round's 82 islands left none (193.4 um on ``clk`` and
+181.3 um on ``hclk`` at most). The same measurement runs after the flow's
+detailed placement.
+
+An island starts from release 1.3's contents without the clock tap buffer,
+which a spare flop on the tree no longer needs. ECO 3 showed that a change
+across a 32-bit bus takes one gate a bit near that bus's flops, so the
+``hclk`` islands share at least 32 of each of ``and2``, ``or2`` and ``a21oi``.
+The share per island is raised until the ``hclk`` islands hold 32 between
+them. It settled at 4 of each in each of the 10 ``hclk`` islands, 40 in all,
+since the second round added an ``hclk`` island to the first round's nine.
+The cells are packed widest first into rows of 52 sites.
+
+=================================================  =====  ======  =======================================
+cell                                               clk    hclk    for
+=================================================  =====  ======  =======================================
+``sg13g2_sdfrbpq_1``                               2      1 + 1   a state bit, clocked, reset, on a chain
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``              2      2       any small function
+``sg13g2_and2_1``, ``or2_1``, ``a21oi_1``          1      4       enables and bus-wide changes
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1``              1      1       a gate before a condition, a select
+``sg13g2_xor2_1``, ``sg13g2_xnor2_1``              1      1       compare and parity
+``sg13g2_inv_2``                                   2      2       polarity
+``sg13g2_buf_4``, ``sg13g2_buf_2``                 1      1       drive, or the split of a wide select
+``sg13g2_tielo``                                   4      7       one for every 8 tied inputs
+cells, in rows of 52 sites                         21     33      4 rows and 5 rows
+=================================================  =====  ======  =======================================
+
+Release 2.0 has 82 islands, 72 of the ``clk`` kind and 10 of the ``hclk``
+kind in the south-west, with 1,484 spare cells and 358 tie cells (1,842 cells,
+26,178 um2, about 1.1 points of utilization). 19 of them lie in the north
+channel. Of the 164 spare flops, 154 are on ``clk`` and 10 on ``hclk``.
+
+Connections
+-----------
+
+Each spare flop's CLK joins its domain's clock port net when the island is
+made, so the trunk and the tree builder take it as an ungated sink. RESET_B
+joins the domain's reset, the core's synchronized reset for ``clk`` and
+``hresetn`` for ``hclk``, and SCE joins ``scan_en``. Release 1.1's stitcher
+then takes the spare flops into their domain's chains by place, like any
+other scan flop. Only D is tied low, and Q drives only the next scan input,
+so a metal-only change moves D and the loads of Q and nothing else. The
+combinational spares have every input on a tie cell of their own island, at
+most 8 inputs a tie cell, and their outputs open. Tie cells are named
+``spare_iNN_tie_K`` and their nets ``spare_iNN_lo_K``.
+
+Keep-outs over the islands
+--------------------------
+
+A placement halo keeps cells away but not wires (R2-1). The island stage
+therefore puts routing obstructions on Metal1, Via1 and Metal2 over every
+island, widened by 0.7 um (one site and the spacing) at each side. Each pin
+that must be wired keeps a hole: the pin's shape widened by 0.25 um on Metal1,
+and by 0.55 um on Via1 and Metal2, which leaves room for a Via1 and a Via2
+stacked on the pin. The island's own nets reach their pins through these holes
+from Metal3, and no other net can use them. Metal1 leaves the rails free.
+Placement blockages cover the island's free sites and one site beside it, so
+no cell sits under the obstructions. Both stay through routing and the ECO
+stage and are removed before fill (``rev2/fill.tcl``), so that a later change
+can reach every spare pin. At global route the north channel has no gcell
+over capacity (``make rev2-north-channel``).
+
+Reset trees
+-----------
+
+Timing-driven global placement buffers the two resets as it sees fit, which in
+release 1.1 left the core reset on a chain about 30 buffers deep.
+``rev2/detail_place.tcl`` therefore first removes every buffer below each
+reset's root (232 below the core reset and 81 below ``hresetn``), then splits
+the sinks by place, halving along the wider spread until each group holds at
+most 8, and puts a buffer at the centre of each group, level by level up to
+one ``sg13g2_buf_16`` beside the driver. The trees' cells and nets are then
+held against repair. Hold repair would otherwise pad them for the removal
+margin with chains of ``sg13g2_buf_1``, which in a trial took the core tree
+to 31 levels and cost recovery at slow. Removal is met without the padding.
+
+======================  ======  ======  ============================================
+reset                   sinks   levels  buffers from the leaves up
+======================  ======  ======  ============================================
+core (synchronized)     1,171   4       147 ``buf_4``, 19 ``buf_8``, 3 + 1 ``buf_16``
+``hresetn``             483     3       61 ``buf_4``, 8 ``buf_8``, 1 ``buf_16``
+======================  ======  ======  ============================================
+
+Scan chains
+-----------
+
+The eight chains hold the spare flops as well, so each is longer than in
+release 1.4 (seven of 925 to 927 and chain 7 of 884 flops):
+
+=====  ======  ======  ====================
+chain  clock   flops   last flop
+=====  ======  ======  ====================
+0      clk     949     ``u_warp_front.u_bilinear_interp.s3_word[0]``
+1      clk     947     ``u_warp_front.u_bilinear_interp.s3_word[18]``
+2      clk     947     ``u_warp_front.u_bilinear_interp.bank_read_addr[1]``
+3      clk     948     ``u_warp_front.u_bilinear_interp.s3_word[36]``
+4      clk     947     ``u_guided_filter.coefficient_b_row[7]``
+5      clk     947     ``u_guided_filter.coefficient_b_row[9]``
+6      clk     948     ``u_guided_filter.stats_word[41]``
+7      hclk    894     ``spare_i41_flop_1``
+=====  ======  ======  ====================
+
+Pins
+----
+
+The floorplan script places the pins by the netlist, and release 2.0's
+netlist is not release 1.1's, so it would move 218 of them. The island stage
+therefore puts every signal pin where releases 1.1 to 1.4 have it, from
+``rev2/pins.tsv``, which ``rev2/pins.py`` writes from release 1.4's
+``fill.def``. ``make rev2-pins-check`` compares the two, and sign-off's
+``[frozen]`` table compares the pins, their order and the outline.
+
+Clock drivers apart
+-------------------
+
+The tree builder puts the first buffers of a gated branch beside its gate,
+and the nine column gates of the block statistics sit together by their
+registers. In release 2.0's first layouts five ``sg13g2_inv_16`` then shared
+one ``VSS`` rail between two feeds, whose current under the power bound at
+133 MHz was 0.95 of its derated EM limit. ``rev2/cts.tcl`` therefore keeps 16
+free sites (7.7 um) beside every ``sg13g2_inv_16`` and ``sg13g2_buf_16`` once
+the trees are built, and legalizes again. The least margin of that rail rose
+to 1.14, and the ``clk`` skew and the slacks moved by less than 15 ps.
+
+SRAM clocks on extracted wires
+------------------------------
+
+The tree step aims each SRAM's clock 0.3 ns ahead of its capture registers on
+placement estimates, which take the long SRAM clock wires as slow. On
+release 2.0's extracted wires two SRAMs came out 0.63 and 0.65 ns ahead, and
+the buffer of ``u_delay_ram_1`` left its clock pin with a 0.65 ns edge at slow
+in sign-off, over the pin's limit of 0.595 ns. Sized up for the edge alone, it
+took the ``clk`` skew at slow to 0.73 ns, over the 0.6 ns limit. ``rev2/eco.tcl`` sets the leads again on
+the extracted wires before the last repairs. Each SRAM clock buffer takes the
+size, and a delay cell ahead of it if need be, that brings its pins closest
+to 0.4 ns ahead of the capture registers' mean and no later, with the pins'
+transition at most 0.45 ns in the flow's extraction. 0.4 ns keeps the SRAM
+reads at 133 MHz where release 1.4 had them, and the skew under 0.5 ns.
+
+==================================  =======  =======  =======  ================================
+SRAM                                capture  before   after    clock buffer, delay cell
+==================================  =======  =======  =======  ================================
+``u_stats_ram``                     1.923    1.480    1.480    ``buf_4``
+``u_weight_ram``                    1.912    1.511    1.511    ``buf_8``
+``u_delay_ram_0``                   1.925    1.291    1.504    ``buf_4``, ``dlygate4sd1``
+``u_delay_ram_1``                   1.955    1.298    1.483    ``buf_2`` to ``buf_4``, ``dlygate4sd2``
+``u_delay_ram_2``                   1.930    1.473    1.501    ``buf_16`` to ``buf_8``
+``u_delay_ram_3``                   1.960    1.504    1.504    ``buf_2``
+``u_cache_bank_0``                  1.848    1.548    1.550    ``buf_16`` to ``buf_8``
+``u_cache_bank_1``                  1.866    1.470    1.470    ``buf_2``
+``u_cache_bank_2``                  1.851    1.542    1.542    ``buf_16``
+``u_cache_bank_3``                  1.868    1.476    1.476    ``buf_16``
+==================================  =======  =======  =======  ================================
+
+Arrivals are in ns at slow on the flow's extraction, before the last repairs
+(``reports/eco.sram_clocks.txt``).
+
+Targets
+-------
+
+================================================  =========================================
+figure                                            target
+================================================  =========================================
+functional flop to the nearest island with a      200 um at most, after detailed placement
+spare flop of its clock                           and on the final layout, in each domain
+other nets' Metal1, Via1, Metal2 over a spare     none
+spare flops clocked, reset and on a chain         all
+pins, pin order, outline                          release 1.4's (``[frozen]``)
+reset trees                                       fanout 8 at most, recovery and removal met
+every other figure of release 1.4                 met, and any that worsens is stated
+================================================  =========================================
+
+Building it
+-----------
+
+``make rev2`` runs the stages in ``build/rev2/flow``: ``synth``, ``floorplan``,
+``scan_swap`` and ``pdn`` (release 1.1's scripts), ``islands``
+(``rev2/island_trial.tcl``, ``rev2/islands.py``, ``rev2/islands.tcl``),
+``global_place`` (``rev2/global_place.tcl``), ``scan_stitch`` (release
+1.1's), ``detail_place`` (``rev2/detail_place.tcl`` with
+``rev2/reset_tree.tcl``), ``cts`` (``rev2/cts.tcl``, which runs release
+1.1's script and then spreads the clock drivers), ``repair``,
+``global_route``, ``detail_route`` (release 1.1's), ``eco``
+(``rev2/eco.tcl``) and ``fill`` (``rev2/fill.tcl``). ``make rev2-handoff`` writes the GDS and views of both
+grades. Each stage runs again only when the contents of its inputs change, and
+release 1.1's build in ``build/flow`` is untouched.
+
 Memories
 ========
 

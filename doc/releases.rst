@@ -9,6 +9,48 @@ rebuilds its layout and signs it off. Below, each release is described as it
 was built, with the runs that signed it off. Run numbers refer to the records
 in ``runs/``, whose table is ``runs/runs.csv``.
 
+Release 2.0
+===========
+
+Release 2.0 is the commit whose message begins "Release 2.0". It is a full
+mask set: new base layers for release 1.4's function, built from RTL, with
+``ID`` reading 0x46422000 (base-layer revision 0x20, metal revision 0x00).
+The RTL, model and testbench are release 1.4's copy with the three patches of
+``rev2/`` applied last. Its flow in ``build/rev2`` runs release 1.1's scripts
+where a stage is unchanged and those of ``rev2/`` where it is new
+(*Design specification*, Release 2.0): 82 islands of spare cells planned on a
+trial placement and fixed before global placement, each of their 164 spare
+flops on its domain's clock tree, reset tree and scan chain, routing
+keep-outs over the islands, designed reset trees of 4 and 3 levels, release
+1.4's pins, the strongest clock drivers kept apart, and the SRAM clock leads
+set again on extracted wires. Its sign-off configurations
+(``signoff/fusion_blender_rev2.toml`` and ``_rev2_133.toml``) freeze the pins,
+their order and the outline against release 1.4's layout. ``make signoff-1.4``
+keeps release 1.4's two configurations.
+
+``make signoff`` from a clean clone of commit ``ebcb357``, beside the folder
+that holds the specification's lock, built release 1.1's layout, ECO 1 to
+ECO 3 and release 2.0, gave SIGNOFF PASS in both of release 2.0's
+configurations with the lock check passed (pins, pin order and outline
+unchanged), and passed every own check on its layout in 2 hours 31 minutes
+(run 027). Release 1.1's ``fill.def`` came out byte for byte as in run 017,
+and releases 1.2 to 1.4 as in runs 019, 022 and 024. Against release 1.4,
+setup at slow falls by 6 ps in both grades, hold at fast by 1.3 ps and
+recovery by 50 ps, power rises by about 2 mW, and the ``clk`` skew, the AHB
+read data path, removal and the least EM margin under the bound improve
+(run 027 gives every figure). How the island plan, the reset trees and the
+layout fixes were decided is in runs 025 and 026.
+
+CI moved to release 2.0: its bench at both rates, with coverage and
+mutants, and its flow through detailed placement with the island
+measurement, the constraint and floorplan checks and the proof of its
+synthesized netlist, in place of release 1.1's bench and flow and the ECO 1
+check. ``make test`` in a fresh clone of ``ebcb357`` with an empty home
+passed in 35 minutes 47 seconds at the lowest priority beside run 027.
+
+Release 1.3's four open items stay open for releases 1.3 and 1.4, each a row
+of ``signoff/pending``. Release 2.0 has none.
+
 Release 1.4
 ===========
 

@@ -21,3 +21,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 022-release-1.3,signoff,0.179,0.00,0.061,0,0,2444500
 023-eco3,eco3 own timing 7.5 ns,0.159,0.00,0.082,0,0,2444500
 024-release-1.4,signoff,0.179,0.00,0.061,0,0,2444500
+025-rev2-plan,detail_place,-0.330,-2.96,-0.66,,,2396595
+026-rev2-layouts,slack 133 MHz (rev2g),0.173,0.00,0.0595,0,0,2455588
+027-release-2.0,signoff,0.173,0.00,0.0595,0,0,2455588

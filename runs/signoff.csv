@@ -111,3 +111,31 @@ fusion_blender_eco3_133,setup_slack_ns,0.179415
 fusion_blender_eco3_133,synth_cells,44326
 fusion_blender_eco3_133,timed_endpoints,33897
 fusion_blender_eco3_133,wire_length_um,2.80079e+06
+fusion_blender_rev2,bench_cycles_per_kpixel,1353
+fusion_blender_rev2,cell_area_um2,952373
+fusion_blender_rev2,core_area_um2,4.38368e+06
+fusion_blender_rev2,die_area_um2,4.61435e+06
+fusion_blender_rev2,excepted_endpoints,4016
+fusion_blender_rev2,exceptions,16
+fusion_blender_rev2,hold_slack_ns,0.0595
+fusion_blender_rev2,max_delays_ns,48.333
+fusion_blender_rev2,period_ns,8.333
+fusion_blender_rev2,power_mw,65.7385
+fusion_blender_rev2,setup_slack_ns,1.00629
+fusion_blender_rev2,synth_cells,44516
+fusion_blender_rev2,timed_endpoints,34553
+fusion_blender_rev2,wire_length_um,2.84894e+06
+fusion_blender_rev2_133,bench_cycles_per_kpixel,1353
+fusion_blender_rev2_133,cell_area_um2,952373
+fusion_blender_rev2_133,core_area_um2,4.38368e+06
+fusion_blender_rev2_133,die_area_um2,4.61435e+06
+fusion_blender_rev2_133,excepted_endpoints,4016
+fusion_blender_rev2_133,exceptions,16
+fusion_blender_rev2_133,hold_slack_ns,0.0595
+fusion_blender_rev2_133,max_delays_ns,47.5
+fusion_blender_rev2_133,period_ns,7.5
+fusion_blender_rev2_133,power_mw,72.9933
+fusion_blender_rev2_133,setup_slack_ns,0.173288
+fusion_blender_rev2_133,synth_cells,44516
+fusion_blender_rev2_133,timed_endpoints,34553
+fusion_blender_rev2_133,wire_length_um,2.84894e+06
