@@ -12,7 +12,8 @@ in ``runs/``, whose table is ``runs/runs.csv``.
 Release 2.0
 ===========
 
-Release 2.0 is the commit whose message begins "Release 2.0". It is a full
+Release 2.0 is the commit whose message begins "Release 2.0: new base
+layers". It is a full
 mask set: new base layers for release 1.4's function, built from RTL, with
 ``ID`` reading 0x46422000 (base-layer revision 0x20, metal revision 0x00).
 The RTL, model and testbench are release 1.4's copy with the three patches of
