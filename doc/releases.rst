@@ -47,7 +47,8 @@ mutants, and its flow through detailed placement with the island
 measurement, the constraint and floorplan checks and the proof of its
 synthesized netlist, in place of release 1.1's bench and flow and the ECO 1
 check. ``make test`` in a fresh clone of ``ebcb357`` with an empty home
-passed in 35 minutes 47 seconds at the lowest priority beside run 027.
+passed in 35 minutes 47 seconds at the lowest priority beside run 027, and
+on an otherwise idle machine in 33 minutes 16 seconds, over its 20-minute aim.
 
 Release 1.3's four open items stay open for releases 1.3 and 1.4, each a row
 of ``signoff/pending``. Release 2.0 has none.

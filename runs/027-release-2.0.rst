@@ -148,4 +148,7 @@ What was not run
 
 Density rules, the inside of the SRAMs and RMS heating are not checked, as in
 release 1.4. ``make test`` in a fresh clone of ``ebcb357`` with an empty home passed in
-35 minutes 47 seconds at the lowest priority beside this run.
+35 minutes 47 seconds at the lowest priority beside this run, and in
+33 minutes 16 seconds on an otherwise idle machine once this run had ended. That is
+over the 20-minute aim: release 2.0's bench with coverage and mutants takes
+about 21 minutes and its bench at 133 MHz another 10, one after the other.
