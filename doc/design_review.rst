@@ -21,7 +21,11 @@ shift and the 133 MHz grade. These held, and DR-26 to DR-28 were added. The
 new base layers of release 2.0 were reviewed from the requirements, the plan
 and release 1.4 as built, working through the frozen start, the outline, the
 reset tree and the equivalence with spare flops on chains. These held, and
-DR-29 to DR-33 were added. Each
+DR-29 to DR-33 were added. The metal-only ECO 4 (release 2.1) was reviewed from
+the requirements, the plan and release 2.0 as built, working the flag's
+sequences through the configuration synchronizer and the blend stage, the
+synchronizer against sign-off's crossing rules and the scan stitcher, and the
+budgets of the two long nets. These held, and DR-34 to DR-37 were added. Each
 row gives the failing case, the fix that went into the specification, and the
 test or run that covers it.
 A row whose test does not exist yet says so.
@@ -410,3 +414,53 @@ A row whose test does not exist yet says so.
        0x46422000.
      - ``make rev2-selftest`` on release 2.0's bench, with ``id_word``
        caught.
+   * - DR-34
+     - Clearing on take wipes a finished run's result. With a set committed
+       during every frame and holds only in the last block row, the core
+       flag clears about 25 ns after the frame ends, when the next set is
+       taken, and a ``STATUS`` read after the run returns 0.
+     - high
+     - ``OUTPUT_HELD`` lives on the AHB side as a W1C bit, set while the
+       synchronized core flag is 1, in a third ``hclk`` spare flop. The core
+       flag stays high at least three core cycles, longer than an ``hclk``
+       period, and the integration notes give the bound on the clock ratio.
+       The specification says when a W1C sticks.
+     - The ``output_held`` test of release 2.1's bench: commits in every
+       frame with holds only in one frame's last row, read after the next
+       take, W1C before and after the take, a frame with no hold. The bench
+       asserts in every run that the core flag stays high three cycles. The
+       same test on the routed netlist (``make eco4-gate-registers``).
+   * - DR-35
+     - ``hresetn`` clears the bit that the plan said it kept. The
+       synchronizer's spare flops sit on the ``hresetn`` tree, so reads at
+       the first two edges after the release return 0.
+     - medium
+     - ``hresetn`` clears ``OUTPUT_HELD`` and the synchronizer, as it clears
+       ``BUS_ERROR``. The specification gives the reads after the release
+       (0, 0, then 1 while the core flag is 1), and the RTL's synchronizer
+       takes ``hresetn``.
+     - The ``output_held`` test reads ``STATUS`` in the first three cycles
+       after ``hresetn`` alone, on the RTL and on the routed netlist.
+   * - DR-36
+     - The synchronizer's first stage would drive a second flop. Two
+       ``hclk`` spares of different islands are not chain neighbours, so the
+       first stage's Q would feed the second stage's D and an unrelated
+       flop's scan input, which sign-off's synchroniser scheme does not
+       allow.
+     - medium
+     - Chain 7 is stitched again by metal so that the second stage follows
+       the first (spare_i24_flop_1 after spare_i25_flop_1). The chain's
+       length stays, and the integration notes give the new order.
+     - ``make eco4-trial``: the flops joined and the chain stitched on a
+       copy of release 2.0's database, sign-off's crossing check and slack
+       in every mode at both rates, before routing. Then the crossing check,
+       the scan flush, ``make eco4-chains`` and shift hold at fast on the
+       release 2.1 layout.
+   * - DR-37
+     - A set and a clear in the same cycle cannot happen. ``take`` needs the
+       frame ended, when ``out_valid`` is already low, so no port sequence
+       reaches the case that the plan asked the bench to test.
+     - low
+     - The specification says that the two never meet, and why.
+     - A bench assertion, active in every run of release 2.1's bench, that
+       ``out_valid`` is low in every ``take`` cycle.

@@ -160,12 +160,14 @@ offset   name             access  reset       fields
 0x004    ``STATUS``       R/W1C   0           bit 0 ``CORE_RESET``, bit 1 ``BUSY``, bit 2
                                               ``COPY_PENDING``, bit 3 ``SIZE_ERROR`` (W1C), bit 4
                                               ``COMMIT_LOST`` (W1C), bit 5 ``WEIGHTS_VALID``, bit 6
-                                              ``BUS_ERROR`` (W1C, from release 1.2)
-0x008    ``ID``           R       0x46422000  from release 1.4, a constant: bits 31:16 part number
+                                              ``BUS_ERROR`` (W1C, from release 1.2), bit 7
+                                              ``OUTPUT_HELD`` (W1C, from release 2.1)
+0x008    ``ID``           R       0x46422001  from release 1.4, a constant: bits 31:16 part number
                                               0x4642, bits 15:8 base-layer revision 0x20, bits 7:0
-                                              metal revision 0x00 (from release 2.0). Release 1.4
-                                              read 0x46421301 (base-layer revision 0x13, metal
-                                              revision 0x01). Every write gets ERROR
+                                              metal revision 0x01 (from release 2.1). Release 2.0
+                                              read 0x46422000 and release 1.4 0x46421301
+                                              (base-layer revision 0x13, metal revision 0x01).
+                                              Every write gets ERROR
 0x00C    ``FRAME_COUNT``  RW      0           bits 15:0, frames to run after the set is taken
 0x010    ``OUT_SIZE``     RW      0           bits 10:0 width ``W``, bits 26:16 height ``H``
 0x014    ``SRC_SIZE``     RW      0           bits 10:0 width ``SW``, bits 26:16 height ``SH``
@@ -197,7 +199,8 @@ returns the word from the first transfer after reset. The part number stays
 layers (wells, diffusion, poly and contacts) the part has, in binary-coded
 decimal: 0x20 for the new base of release 2.0 (0x13 in release 1.4, on the
 base of release 1.3). The metal revision counts the metal-only changes on
-that base: 0x00 for release 2.0 (0x01 for release 1.4). A later metal-only
+that base: 0x01 for release 2.1, 0x00 for release 2.0 (0x01 for release 1.4
+on its own base). A later metal-only
 change raises it by metal alone, with spare cells; a change of the base
 layers sets a new base-layer revision and the metal revision back to 0x00.
 Releases up to 1.3 have no ``ID``: a read of 0x008 gets ERROR there (1.2,
@@ -212,6 +215,64 @@ copy until the core has run the set's frames, and while the core runs frames.
 ``WEIGHTS_VALID`` shows the core's weights-valid flag. The core-side bits pass
 through two-flop synchronizers, so they lag the core by up to three ``hclk``
 cycles.
+
+Output held (from release 2.1)
+------------------------------
+
+``OUTPUT_HELD`` tells software whether the symbology mixer held the fused
+output. The core keeps a flag ``held``. It is set at the end of every ``clk``
+cycle in which ``out_valid`` is 1 and ``out_ready`` is 0, and cleared at the
+end of the cycle in which the core takes a committed set (the ``take`` of
+Frame control in the design specification) and by the core's reset. Otherwise
+it holds. ``OUTPUT_HELD`` is set at every ``hclk`` edge at which ``held``,
+taken through a two-flop synchronizer on ``hclk``, is 1. It is cleared only by
+an OKAY write to ``STATUS`` (a word write at 0x004) with bit 7 set, and by
+``hresetn``. A write that clears it while the synchronized ``held`` is 1 does
+not stick, because the set wins, as for any status bit whose condition
+persists. In release 2.0 and earlier bit 7 reads 0.
+
+A take and a held pixel never meet. The core takes a set only while no frame
+runs, that is from the second cycle after the frame's last pixel was accepted,
+and ``out_valid`` is 0 from the cycle after that acceptance until the next
+frame starts. A set taken while ``out_valid`` is 1 therefore cannot occur, and
+the order of a set and a clear of ``held`` in one cycle is not specified.
+
+``held`` falls only at a take, so it stays 1 after a held run until the next
+set is taken, and a run of ``FRAME_COUNT`` frames with no later commit leaves
+it 1. When the host commits the next set during a frame, the take follows the
+frame's end by two cycles, and ``held`` stays 1 for at least three ``clk``
+cycles after it was set. The result of a held run therefore survives the next
+take in ``OUTPUT_HELD`` until software clears it. Software clears the bit as
+follows:
+
+1. read ``STATUS`` and note bit 7 for the run that has ended,
+2. commit the next set, or wait for a commit already made, and read
+   ``STATUS`` until ``COPY_PENDING`` is 0, which shows that the core has
+   taken the set and ``held`` has fallen,
+3. write ``STATUS`` with bit 7 set. This write sticks, because ``held`` and
+   the acknowledge change at the same ``clk`` edge and the synchronized
+   ``held`` is 0 by the end of any write whose address phase follows that
+   read.
+
+A hold during the new set's frames sets the bit again, which is the result
+of those frames.
+
+==================================================  ====================================================
+event                                               ``STATUS`` reads bit 7 as
+==================================================  ====================================================
+``held`` rises at a ``clk`` edge                    1 in every read whose address phase ends on the
+                                                    fourth ``hclk`` edge after it or later, and
+                                                    already on the third when the first stage takes
+                                                    ``held`` at the first edge
+``hresetn`` rises before ``hclk`` edge E1 while      0 in reads whose address phase ends on E1 and E2,
+``held`` is 1                                       1 from the read that ends on E3
+``hresetn`` rises while ``held`` is 0               0 until ``held`` rises
+``rst_n`` alone                                     unchanged. ``held`` clears, so the next write of
+                                                    bit 7 sticks
+==================================================  ====================================================
+
+As for the other W1C bits, a read is taken from the value at the end of its
+address phase, so a read right after the clearing write returns 0.
 
 A frame is legal when ``W`` and ``H`` are multiples of 16, ``16 <= W <= 1280``,
 ``16 <= H <= 1024``, ``1 <= SW`` and ``1 <= SH``. A commit of an illegal frame
@@ -261,6 +322,12 @@ next address phase a read of ``ID`` (from      ``ID`` word with OKAY
 release 1.4)
 read of ``ID`` in the first cycle after        taken: OKAY with the ``ID`` word. ``hresetn`` alone,
 ``hresetn`` rises (from release 1.4)           without ``rst_n``, leaves ``ID`` as it is
+W1C of ``OUTPUT_HELD`` while the synchronized  ``OUTPUT_HELD`` stays set. The set wins, as for
+``held`` is 1 (from release 2.1)               ``BUS_ERROR``
+W1C of ``OUTPUT_HELD`` after the take that     ``OUTPUT_HELD`` is cleared, and a read in the next
+cleared ``held`` (from release 2.1)            address phase returns bit 7 as 0
+take of a set and a held pixel (from release   never meet: a set is taken only between frames, when
+2.1)                                           ``out_valid`` is 0
 ``rst_n`` before the core has taken the set    the request stays pending and the core takes the whole
                                                set after its reset ends
 ``rst_n`` after the core has taken the set     the set is cleared with the shadow registers, as after
@@ -273,5 +340,5 @@ SV pixel or response beat in the first cycle   not taken: ``sv_ready`` and ``fet
 after ``rst_n`` rises                          until the core's synchronized reset ends, two edges later
 =============================================  ==========================================================
 
-The rows on ERROR responses and ``BUS_ERROR`` hold from release 1.2, and
-those on ``ID`` from release 1.4.
+The rows on ERROR responses and ``BUS_ERROR`` hold from release 1.2, those
+on ``ID`` from release 1.4, and those on ``OUTPUT_HELD`` from release 2.1.
