@@ -99,3 +99,86 @@ rev2-reset-tree-bad:
 		grep -qF "    $$1 (clk) has RESET_B on $$2$(comma) under no driver$(comma) not under" $$log) \
 	[ -z "$$failed" ] || { echo "rev2-reset-tree-bad: not failed as expected:$$failed"; exit 1; }; \
 	echo "rev2-reset-tree-bad: the overloaded leaf and the flop off the tree fail as they should"
+
+# Endpoints under each timing exception, release 1.4 against release 2.0. Sign-off's exceptions
+# check gives each layout's total, and the timer lists the endpoints of each exception on that
+# run's own netlist, parasitics and constraints; the lists must add up to the totals.
+REV2_EXCEPTED ?= $(REV2_CHECKS)/excepted
+REV2_EXCEPTED_JOBS ?= 4
+REV2_EXCEPTED_MODES = func shift
+REV2_EXCEPTED_LAYOUTS = eco3 rev2
+REV2_EXCEPTED_TABLES = $(foreach layout,$(REV2_EXCEPTED_LAYOUTS),$(foreach mode,$(REV2_EXCEPTED_MODES),\
+	$(REV2_EXCEPTED)/$(layout)_$(mode).tsv))
+# $(call REV2_EXCEPTED_COMPARE,report of 1.4,tables of 1.4,report of 2.0,tables of 2.0,table out)
+REV2_EXCEPTED_COMPARE = python3 checks/excepted_endpoints.py --layout 1.4 $(1) $(2) --layout 2.0 $(3) $(4) \
+	--islands $(ECO3_ISLANDS) $(REV2_LIST) --out $(5)
+
+# Each run is marked done only once sign-off has passed, because it empties and refills its folder.
+$(REV2_EXCEPTED)/eco3.done: $(ECO3_FLOW)/fill.def signoff/$(DESIGN)_eco3.toml
+$(REV2_EXCEPTED)/rev2.done: $(REV2_FLOW)/fill.def signoff/$(DESIGN)_rev2.toml
+$(REV2_EXCEPTED)/%.done: constraints/func.sdc constraints/shift.sdc
+	@for file in $(filter %.def,$^); do [ -f $$file ] || { echo "FAIL no $$file: build that layout first"; exit 1; }; done
+	@mkdir -p $(REV2_EXCEPTED)
+	@rm -f $@
+	@signoff run signoff/$(DESIGN)_$*.toml --only exceptions -j $(REV2_EXCEPTED_JOBS) --out $(REV2_EXCEPTED)/$* \
+		> $(REV2_EXCEPTED)/$*.log 2>&1 || { tail -n 20 $(REV2_EXCEPTED)/$*.log; echo "FAIL sign-off's exceptions check on $*"; exit 1; }
+	@grep '^figures:' $(REV2_EXCEPTED)/$*.log
+	@touch $@
+
+define rev2_excepted_table
+$(REV2_EXCEPTED)/$(1)_$(2).tsv: $(REV2_EXCEPTED)/$(1).done checks/excepted_endpoints.tcl flow/settings.tcl
+	@rm -f $$@
+	@EXCEPTED_RUN=$(REV2_EXCEPTED)/$(1) EXCEPTED_MODE=$(2) EXCEPTED_OUT=$$@ \
+		openroad -no_splash -threads 1 -exit checks/excepted_endpoints.tcl > $(REV2_EXCEPTED)/$(1)_$(2).log 2>&1; \
+		[ -f $$@ ] || { tail -n 20 $(REV2_EXCEPTED)/$(1)_$(2).log; echo "FAIL no endpoint list for $(1) in $(2)"; exit 1; }
+endef
+$(foreach layout,$(REV2_EXCEPTED_LAYOUTS),$(foreach mode,$(REV2_EXCEPTED_MODES),\
+	$(eval $(call rev2_excepted_table,$(layout),$(mode)))))
+
+.PHONY: rev2-excepted rev2-excepted-bad
+
+rev2-excepted: $(REV2_EXCEPTED_TABLES)
+	@$(call REV2_EXCEPTED_COMPARE,$(REV2_EXCEPTED)/eco3/report.json,$(filter %/eco3_func.tsv %/eco3_shift.tsv,$^),\
+		$(REV2_EXCEPTED)/rev2/report.json,$(filter %/rev2_func.tsv %/rev2_shift.tsv,$^),$(REV2_EXCEPTED)/table.rst)
+
+# A total that sign-off did not report, a missing endpoint list, and a functional flop that only
+# release 2.0 lists: it is taken out of release 1.4's shift list, whose total is lowered to match.
+# Each spoiled report sits in a folder of its own, beside a link to its run's layout, so that the
+# lists still match their run.
+REV2_EXCEPTED_BAD = $(REV2_EXCEPTED)/bad
+# $(call rev2_excepted_spoil,layout,folder,change of the total)
+rev2_excepted_spoil = mkdir -p $(REV2_EXCEPTED_BAD)/$(2) && ln -s $(abspath $(REV2_EXCEPTED))/$(1)/layout $(REV2_EXCEPTED_BAD)/$(2)/layout && \
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["excepted_endpoints"] += $(3); \
+		json.dump(report, open(sys.argv[2], "w"))' $(REV2_EXCEPTED)/$(1)/report.json $(REV2_EXCEPTED_BAD)/$(2)/report.json
+
+rev2-excepted-bad: $(REV2_EXCEPTED_TABLES)
+	@rm -rf $(REV2_EXCEPTED_BAD) && mkdir -p $(REV2_EXCEPTED_BAD)
+	@$(call rev2_excepted_spoil,rev2,total,1)
+	@$(call rev2_excepted_spoil,eco3,functional,-1)
+	@awk -F '\t' '!done && $$1 == "endpoint" && $$4 !~ /^spare_/ && $$6 == "register" { print $$4 > "$(REV2_EXCEPTED_BAD)/functional.record"; \
+		done = 1; next } { print }' $(REV2_EXCEPTED)/eco3_shift.tsv > $(REV2_EXCEPTED_BAD)/eco3_shift.tsv
+	@failed=""; \
+	if $(call REV2_EXCEPTED_COMPARE,$(REV2_EXCEPTED)/eco3/report.json,$(filter %/eco3_func.tsv %/eco3_shift.tsv,$^),\
+		$(REV2_EXCEPTED_BAD)/total/report.json,$(filter %/rev2_func.tsv %/rev2_shift.tsv,$^),$(REV2_EXCEPTED_BAD)/total.rst) \
+		> $(REV2_EXCEPTED_BAD)/total.log 2>&1; then echo "total: the check passed"; failed="$$failed total"; \
+	elif grep -q '^FAIL 2.0: the exceptions cover [0-9]* endpoints here, and sign-off reports [0-9]* in ' $(REV2_EXCEPTED_BAD)/total.log; \
+	then echo "total: the reported total raised by one"; sed 's/^/    /' $(REV2_EXCEPTED_BAD)/total.log; \
+	else echo "total: the check failed for another reason:"; cat $(REV2_EXCEPTED_BAD)/total.log; failed="$$failed total"; fi; \
+	if $(call REV2_EXCEPTED_COMPARE,$(REV2_EXCEPTED)/eco3/report.json,$(filter %/eco3_func.tsv %/eco3_shift.tsv,$^),\
+		$(REV2_EXCEPTED)/rev2/report.json,$(REV2_EXCEPTED)/rev2_func.tsv $(REV2_EXCEPTED_BAD)/rev2_shift.tsv,\
+		$(REV2_EXCEPTED_BAD)/missing.rst) > $(REV2_EXCEPTED_BAD)/missing.log 2>&1; \
+	then echo "missing: the check passed"; failed="$$failed missing"; \
+	elif grep -qF 'FAIL 2.0: no $(REV2_EXCEPTED_BAD)/rev2_shift.tsv' $(REV2_EXCEPTED_BAD)/missing.log; \
+	then echo "missing: the shift list of release 2.0 left out"; sed 's/^/    /' $(REV2_EXCEPTED_BAD)/missing.log; \
+	else echo "missing: the check failed for another reason:"; cat $(REV2_EXCEPTED_BAD)/missing.log; failed="$$failed missing"; fi; \
+	pin=$$(cat $(REV2_EXCEPTED_BAD)/functional.record); \
+	if $(call REV2_EXCEPTED_COMPARE,$(REV2_EXCEPTED_BAD)/functional/report.json,\
+		$(REV2_EXCEPTED)/eco3_func.tsv $(REV2_EXCEPTED_BAD)/eco3_shift.tsv,$(REV2_EXCEPTED)/rev2/report.json,\
+		$(filter %/rev2_func.tsv %/rev2_shift.tsv,$^),$(REV2_EXCEPTED_BAD)/functional.rst) > $(REV2_EXCEPTED_BAD)/functional.log 2>&1; \
+	then echo "functional: the check passed"; failed="$$failed functional"; \
+	elif grep -q '^FAIL endpoints newly covered outside the spare cells: 1$$' $(REV2_EXCEPTED_BAD)/functional.log && \
+		grep -qF "now covers $$pin (register" $(REV2_EXCEPTED_BAD)/functional.log; \
+	then echo "functional: $$pin left out of release 1.4's list"; grep -A 1 '^FAIL' $(REV2_EXCEPTED_BAD)/functional.log | sed 's/^/    /'; \
+	else echo "functional: the check failed for another reason:"; cat $(REV2_EXCEPTED_BAD)/functional.log; failed="$$failed functional"; fi; \
+	[ -z "$$failed" ] || { echo "rev2-excepted-bad: not failed as expected:$$failed"; exit 1; }; \
+	echo "rev2-excepted-bad: the wrong total, the missing list and the functional flop fail as they should"

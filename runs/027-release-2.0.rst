@@ -152,3 +152,87 @@ release 1.4. ``make test`` in a fresh clone of ``ebcb357`` with an empty home pa
 33 minutes 16 seconds on an otherwise idle machine once this run had ended. That is
 over the 20-minute aim: release 2.0's bench with coverage and mutants takes
 about 21 minutes and its bench at 133 MHz another 10, one after the other.
+
+Excepted endpoints
+==================
+
+Sign-off's exceptions check counts the endpoints that the timing exceptions
+cover: 3,708 in release 1.4 and 4,016 in release 2.0, under the same 16
+exceptions. Each mode has eight: case analysis on ``scan_en`` and
+``test_mode``, a ``set_max_delay`` and a ``set_false_path -hold`` each way
+between ``clk`` and ``hclk``, and a ``set_max_delay`` and a ``set_false_path
+-hold`` from ``rst_n``. The count adds up, over the twelve path exceptions,
+the endpoints of the paths that each one selects, so an endpoint under two of
+them counts twice and case analysis counts none. From ``signoff run
+--only exceptions`` on each layout::
+
+  release 1.4  figures: exceptions=16 excepted_endpoints=3708 max_delays_ns=48.333
+  release 2.0  figures: exceptions=16 excepted_endpoints=4016 max_delays_ns=48.333
+
+``make rev2-excepted`` runs that check on both layouts and then lists the
+endpoints of each exception in the timer, on each run's own netlist,
+parasitics and effective constraints at the slow corner
+(``checks/excepted_endpoints.tcl``). The path exceptions are taken out, the
+delay limits are put back, and the ends of each exception's paths are
+collected at setup and at hold. ``checks/excepted_endpoints.py`` then
+compares the two releases by endpoint name and fails if either release's
+lists do not add up to sign-off's total, if a file is missing, or if an
+endpoint that is not on a spare cell is newly covered. Both releases add up,
+exception by exception. The check took 7 minutes 17 seconds on 4 threads from
+an empty folder.
+
+==============================================  ================  ======  ==========  =================================================
+exception                                       endpoints in 1.4  in 2.0  difference  new endpoints
+==============================================  ================  ======  ==========  =================================================
+func: set_max_delay 8.333 -from clk -to hclk    4                 4       0           none
+func: set_max_delay 8.333 -from hclk -to clk    412               412     0           none
+func: set_max_delay 8.333 -from rst_n           3                 3       0           none, _39338_/A1 (sg13g2_mux2) renamed _39089_/A1
+func: set_false_path -hold -from clk -to hclk   4                 4       0           none
+func: set_false_path -hold -from hclk -to clk   412               412     0           none
+func: set_false_path -hold -from rst_n          3                 3       0           none, _39338_/A1 (sg13g2_mux2) renamed _39089_/A1
+shift: set_max_delay 40 -from clk -to hclk      4                 4       0           none
+shift: set_max_delay 40 -from hclk -to clk      412               412     0           none
+shift: set_max_delay 40 -from rst_n             1,019             1,173   +154        154 spare flop RESET_B
+shift: set_false_path -hold -from clk -to hclk  4                 4       0           none
+shift: set_false_path -hold -from hclk -to clk  412               412     0           none
+shift: set_false_path -hold -from rst_n         1,019             1,173   +154        154 spare flop RESET_B
+func: set_case_analysis 0 scan_en               -                 -       -           not counted
+func: set_case_analysis 0 test_mode             -                 -       -           not counted
+shift: set_case_analysis 1 scan_en              -                 -       -           not counted
+shift: set_case_analysis 1 test_mode            -                 -       -           not counted
+total                                           3,708             4,016   +308
+==============================================  ================  ======  ==========  =================================================
+
+The whole difference of 308 is in shift mode, under the two exceptions from
+``rst_n``, 154 endpoints each. They are the ``RESET_B`` pins of the 154 spare
+flops on ``clk``, which hang on the core reset tree in release 2.0. In shift
+mode ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` reaches every
+sink of that tree. The 10 spare flops on ``hclk`` sit on the ``hresetn``
+tree, which no exception covers, so their recovery and removal are timed in
+full. Release 1.4's 130 spare flops had ``CLK`` and ``RESET_B`` on tie cells
+and were no endpoints. The spare flops' ``D`` is tied low, and their ``SCD``
+pins are shift paths within one clock, so neither is under an exception.
+
+No functional path is among the newly excepted endpoints. Every endpoint
+that is new in release 2.0 is a spare flop's ``RESET_B`` reached from
+``rst_n``. The crossing exceptions cover the same 412 and 4 endpoints, name
+for name, and the shift-mode ``rst_n`` exceptions keep all 1,019 of release
+1.4: the ``RESET_B`` of 1,016 functional flops and of the two synchronizer
+flops, and the ``D`` of the core reset's synchronizer on the AHB side. In
+functional mode the ``rst_n`` exceptions cover the two synchronizer flops and
+the ``rst_n`` input (``A1``) of the core reset's test mux, which synthesis
+named ``_39338_`` in release 1.4 and ``_39089_`` in release 2.0. Note that
+the mux input holds no check. It is an endpoint only because a
+``set_max_delay`` without ``-to`` times the pin where case analysis on
+``test_mode`` stops the path, and the hold false path counts it as well
+because the count takes setup and hold paths alike.
+
+``make rev2-excepted-bad`` was seen to fail the comparison on three spoiled
+inputs: the total in a copy of release 2.0's report raised by one
+(``FAIL 2.0: the exceptions cover 4016 endpoints here, and sign-off reports
+4017``), release 2.0's shift-mode list left out (``FAIL 2.0: no
+.../rev2_shift.tsv``), and a functional flop's ``D`` taken out of release
+1.4's list with its total lowered to match (``FAIL endpoints newly covered
+outside the spare cells: 1``). The lists are made at the slow corner only,
+and each endpoint carries the start of its worst path only, so a new start
+at an endpoint that release 1.4 already listed would not show.
