@@ -66,3 +66,8 @@ PATCH_SYNTH_RUN = $(SYNTH) --top $(2) --lib $(3) --no-port-buffers \
 
 # $(call EQUIV_CHANGED,folder): the registers whose next state differs, one a line
 EQUIV_CHANGED = sed -n 's/.*Found difference for PO: \(.*\):data (index [0-9]*)$$/\1/p' $(1)/run.log
+
+# $(call EQUIV_CHANGED_POINTS,folder): the registers whose next state differs, and those that only
+# one of the netlists has, one a line
+EQUIV_CHANGED_POINTS = sed -n -e 's/.*points that differ[^:]*: //p' -e 's/.*registers without partner[^:]*: //p' \
+	$(1)/eqcheck.log | tr ',' '\n' | sed -e 's/^ *//' -e 's/^candidate //' -e 's/:data$$//' | grep -v '^$$'
