@@ -27,12 +27,17 @@ include checks/eco.mk
 include rev2/rev2.mk
 include rev2/bench.mk
 include checks/rev2.mk
+include eco/eco4.mk
+include eco/eco4_bench.mk
+include eco/eco4_checks.mk
+include eco/held_mutants.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
-# Release 2.0, new base layers with the spares designed in, signs off at the specified 120 MHz and
-# at the 133 MHz grade. Releases 1.1 to 1.4 keep their configurations, run by signoff-1.2 to
-# signoff-1.4.
-SIGNOFF_GRADES = $(DESIGN)_rev2 $(DESIGN)_rev2_133
+# Release 2.1, the OUTPUT_HELD flag by metal alone on release 2.0's base layers, signs off at the
+# specified 120 MHz and at the 133 MHz grade. Releases 1.1 to 2.0 keep their configurations, run
+# by signoff-1.2 to signoff-2.0.
+SIGNOFF_GRADES = $(DESIGN)_eco4 $(DESIGN)_eco4_133
+SIGNOFF_GRADES_20 = $(DESIGN)_rev2 $(DESIGN)_rev2_133
 SIGNOFF_GRADES_14 = $(DESIGN)_eco3 $(DESIGN)_eco3_133
 SIGNOFF_GRADES_13 = $(DESIGN)_eco2 $(DESIGN)_eco2_133
 SIGNOFF_GRADES_12 = $(DESIGN) $(DESIGN)_133 $(DESIGN)_eco1 $(DESIGN)_eco1_133
@@ -41,8 +46,9 @@ SIGNOFF_JOBS ?= 8
 .PHONY: help test ci model-test cases cases-check grade-design-check grade-design-check-bad bench bench-133 xcheck xcheck-bad xcheck-rev2
 
 help:
-	@echo "make test        the CI run: model, cases, release 2.0's bench with coverage and mutants, its flow through placement with its checks"
-	@echo "make signoff     release 1.1, ECO 1 to ECO 3 and release 2.0 from RTL to GDS, the sign-off command at 120 and 133 MHz on release 2.0, and its own checks"
+	@echo "make test        the CI run: model, cases, release 2.1's bench with coverage and mutants, release 2.0's flow through placement with its checks, logs in build/ci"
+	@echo "make signoff     release 1.1, ECO 1 to ECO 3, release 2.0 and ECO 4 from RTL to GDS, the sign-off command at 120 and 133 MHz on release 2.1, and its own checks"
+	@echo "make signoff-2.0 release 2.0 signed off in its two configurations, with its own checks"
 	@echo "make signoff-1.4 release 1.4 signed off in its two configurations, with its own checks"
 	@echo "make signoff-1.3 release 1.3 signed off in its two configurations, with its own checks"
 	@echo "make signoff-1.2 releases 1.1 and 1.2 signed off in their four configurations, with their own checks"
@@ -51,6 +57,7 @@ help:
 	@echo "make eco2-trial  the tap trial: a copy of release 1.3 with every spare flop joined to its taps, checked and not released"
 	@echo "make eco3        ECO 3, the read-only ID register from spare cells, on release 1.3's filled layout, in build/eco3"
 	@echo "make rev2        release 2.0, new base layers with the spare islands placed before placement, in build/rev2"
+	@echo "make eco4        ECO 4, the OUTPUT_HELD flag from spare cells, on release 2.0's filled layout, in build/eco4"
 	@echo "make handoff     the final layout's GDS and views in build/handoff, with their manifest"
 	@echo "make eco-loop    the ECO stage on sign-off's parasitics, then make signoff again"
 	@echo "make em          power by corner, feed-point currents and electromigration of the final layout"
@@ -58,10 +65,55 @@ help:
 
 test: ci
 
-# Release 2.0's bench at both rates carries ECO 1's and the ID's tests, and its flow runs through
-# detailed placement with the islands and the reset trees
-ci: model-test cases-check grade-design-check grade-design-check-bad rev2-bench rev2-bench-133 rev2-ci xcheck-rev2 xcheck-bad
-	@echo "ci: all steps passed"
+# CI
+# Release 2.1's bench at both rates carries every earlier test. Release 2.0's flow runs through
+# detailed placement with the islands and the reset trees, as release 2.1 changes only metal.
+CI_LOGS = build/ci
+CI_SOURCES = rev2-src eco4-src
+CI_BENCH_LANE = eco4-bench
+CI_CHECK_LANE = model-test cases-check grade-design-check grade-design-check-bad xcheck-bad xcheck-eco4 rev2-ci eco4-bench-133
+
+# Two lanes run side by side, 12 threads in all, which leaves 3 of the machine's 15 cores free.
+# The sign-off command builds the bench three times for the bench, coverage and mutants, each
+# build mostly one compiler process of 10 to 17 minutes, and at -j 9 it runs the three at once.
+# The other lane takes the remaining 3 threads, with the 133 MHz bench last.
+CI_BENCH_SETTINGS = SIGNOFF_JOBS=9
+CI_CHECK_SETTINGS = SIGNOFF_JOBS=3 SYNTH_THREADS=3 PNR_THREADS=3 EQUIV_THREADS=3
+
+# $(call ci_step,name,settings): the step in a make of its own, with its exit status and time
+# written beside its log. The sources are made once beforehand, so that no step remakes them
+# under another, and -j 1 keeps a step from taking a free slot of the lanes' make.
+ci_step = start=$$(date +%s); \
+	$(MAKE) -j 1 --no-print-directory $(addprefix -o ,$(CI_SOURCES)) $(2) $(1) > $(CI_LOGS)/$(1).log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); echo "$$status $$seconds" > $(CI_LOGS)/$(1).status; \
+	echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$seconds s"
+
+.PHONY: ci-lane-bench ci-lane-checks
+
+# Every step runs, whatever failed before it. A step without a status did not run, and fails.
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); $(MAKE) --no-print-directory $(CI_SOURCES) > $(CI_LOGS)/sources.log 2>&1 || \
+		{ tail -n 20 $(CI_LOGS)/sources.log; echo "ci: FAILED, the sources could not be made"; exit 1; }; \
+	echo "ci: sources made in $$(( $$(date +%s) - start )) s"
+	@$(MAKE) --no-print-directory -j 2 ci-lane-bench ci-lane-checks || echo "ci: a lane ended early"
+	@failed=""; \
+	for step in $(CI_BENCH_LANE) $(CI_CHECK_LANE); do \
+		read status seconds 2> /dev/null < $(CI_LOGS)/$$step.status || status=none; \
+		if [ "$$status" = 0 ]; then printf 'ci: %-24s passed in %s s\n' $$step $$seconds; \
+		elif [ "$$status" = none ]; then printf 'ci: %-24s did not run\n' $$step; failed="$$failed $$step"; \
+		else printf 'ci: %-24s FAILED in %s s, log in %s\n' $$step $$seconds $(CI_LOGS)/$$step.log; failed="$$failed $$step"; fi; \
+	done; \
+	for step in $$failed; do [ -f $(CI_LOGS)/$$step.log ] || continue; \
+		echo "ci: the end of $(CI_LOGS)/$$step.log"; tail -n 40 $(CI_LOGS)/$$step.log; done; \
+	[ -z "$$failed" ] || { echo "ci: FAILED:$$failed"; exit 1; }; \
+	echo "ci: all steps passed, logs in $(CI_LOGS)"
+
+ci-lane-bench:
+	@$(call ci_step,$(CI_BENCH_LANE),$(CI_BENCH_SETTINGS))
+
+ci-lane-checks:
+	@$(foreach step,$(CI_CHECK_LANE),$(call ci_step,$(step),$(CI_CHECK_SETTINGS));)
 
 # Reference model and generated cases
 model-test:
@@ -83,6 +135,7 @@ grade-design-check:
 	python3 signoff/grade_design.py --design eco/design.json --period 7.5 --out eco/design_133.json --check
 	python3 signoff/grade_design.py --design eco/design_eco3.json --period 7.5 --out eco/design_eco3_133.json --check
 	python3 signoff/grade_design.py --design rev2/design.json --period 7.5 --out rev2/design_133.json --check
+	python3 signoff/grade_design.py --design eco/design_eco4.json --period 7.5 --out eco/design_eco4_133.json --check
 
 grade-design-check-bad:
 	@if python3 signoff/grade_design.py --period 7.4 --out signoff/design_133.json --check; then \
@@ -109,7 +162,7 @@ xcheck-rev2: rev2-tree
 	$(MAKE) -C $(REV2_TREE) xcheck
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-.PHONY: handoff signoff signoff-1.2 signoff-1.3 signoff-1.4 signoff-run own-checks eco-loop
+.PHONY: handoff signoff signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 signoff-run own-checks eco-loop
 # Each view names the commit it was built from and the run, given as HANDOFF_RUN. The commit is
 # read once, when make starts, and passed to every sub-make, so that a run record written by the
 # sign-off step does not mark later views as built from a changed tree.
@@ -129,11 +182,18 @@ handoff: gds views
 
 # Whole sign-off from a clean checkout: layout to GDS and views, the command on what is handed
 # off, and the own checks. Every step runs, and the target fails if any of them did.
-signoff: eco3 rev2-handoff
+signoff: eco3 rev2-handoff eco4-handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) rev2-own-checks || status=1; \
+	$(MAKE) eco4-own-checks || status=1; \
 	echo "signoff: verdicts in $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)/report.json)"; exit $$status
+
+# Release 2.0 as it was signed off
+signoff-2.0: eco3 rev2-handoff
+	@status=0; \
+	$(MAKE) signoff-run SIGNOFF_GRADES="$(SIGNOFF_GRADES_20)" || status=1; \
+	$(MAKE) rev2-own-checks || status=1; \
+	echo "signoff-2.0: verdicts in $(foreach grade,$(SIGNOFF_GRADES_20),build/signoff/$(grade)/report.json)"; exit $$status
 
 # Release 1.4 as it was signed off
 signoff-1.4: handoff eco1-handoff eco2-handoff eco3-handoff

@@ -146,6 +146,16 @@
      end
    end
  
+@@ -179,4 +189,9 @@
+   assert property (@(posedge clk) disable iff (!rst_n) !frame_out_done || (frame_running && !out_seen));
+   assert property (@(posedge clk) disable iff (!rst_n) !frame_weights_done || (frame_running && !weights_seen));
+ 
++  // A set is taken only between frames, so never with a pixel waiting, and
++  // the held flag stays up at least three cycles, longer than an hclk period
++  assert property (@(posedge clk) disable iff (!rst_n) !(take && out_valid));
++  assert property (@(posedge clk) disable iff (!rst_n) !$fell(output_held) || ($past(output_held, 2) && $past(output_held, 3)));
++
+ endmodule
 --- a/rtl/fusion_blender.sv
 +++ b/rtl/fusion_blender.sv
 @@ -71,6 +71,7 @@
