@@ -57,6 +57,9 @@ eco4-diff: eco4-synth rev2-synth
 	@$(call EQUIV_CHANGED_POINTS,$(ECO4_DIFF)) > $(ECO4_DIFF)/changed.txt
 	@echo "diff: $$(wc -l < $(ECO4_DIFF)/changed.txt) registers changed or new, in $(ECO4_DIFF)/changed.txt"
 
+# $(call ECO4_ANTENNAS,DEF,report,log): the open router's antenna check, which sign-off runs too
+ECO4_ANTENNAS = ANTENNA_DEF=$(strip $(1)) ANTENNA_REPORT=$(strip $(2)) openroad -no_splash -threads 4 -exit eco/eco4_antennas.tcl > $(strip $(3)) 2>&1
+
 # The patch, derived before any layout run from release 2.0's filled layout and netlist
 ECO4_START_FLOW = $(REV2_FLOW)
 ECO4_START = $(ECO4_START_FLOW)/fill.odb
@@ -128,15 +131,35 @@ eco4-route: eco4-connect
 	$(call eco4_layout,eco4_route_repair,eco/eco4_route.tcl,rev2/settings.tcl $(ECO4_FLOW)/eco4_route_first.def,\
 		$(ECO4_FLOW)/eco4_route_repair_scratch.def,ECO4_ROUTE_PASS=repair ECO4_ROUTE_START=$(ECO4_FLOW)/eco4_route_first.def)
 	$(call eco4_stage,splice_repair,eco/splice_routes.py $(ECO4_FLOW)/eco4_route_first.def $(ECO4_FLOW)/eco4_route_repair_scratch.def \
-		$(ECO4_FLOW)/reports/eco4_route_repair_nets.txt,$(ECO4_FLOW)/eco4_route.def,\
+		$(ECO4_FLOW)/reports/eco4_route_repair_nets.txt,$(ECO4_FLOW)/eco4_route_repaired.def,\
 		python3 eco/splice_routes.py --placed $(ECO4_FLOW)/eco4_route_first.def --scratch $(ECO4_FLOW)/eco4_route_repair_scratch.def \
-			--names $(ECO4_FLOW)/reports/eco4_route_repair_nets.txt --out $(ECO4_FLOW)/eco4_route.def \
+			--names $(ECO4_FLOW)/reports/eco4_route_repair_nets.txt --out $(ECO4_FLOW)/eco4_route_repaired.def \
 			> $(ECO4_FLOW)/logs/splice_repair.log 2>&1,)
 	@cat $(ECO4_FLOW)/logs/splice_repair.log
+	$(call eco4_stage,antennas_repaired,eco/eco4_antennas.tcl $(ECO4_FLOW)/eco4_route_repaired.def,\
+		$(ECO4_FLOW)/reports/eco4_antennas_repaired.rpt,$(call ECO4_ANTENNAS,$(ECO4_FLOW)/eco4_route_repaired.def,\
+		$(ECO4_FLOW)/reports/eco4_antennas_repaired.rpt,$(ECO4_FLOW)/logs/antennas_repaired.log),)
+	@grep "ANT-0002" $(ECO4_FLOW)/logs/antennas_repaired.log
+	$(call eco4_layout,eco4_route_antenna,eco/eco4_route.tcl,rev2/settings.tcl $(ECO4_FLOW)/eco4_route_repaired.def \
+		$(ECO4_FLOW)/reports/eco4_antennas_repaired.rpt,$(ECO4_FLOW)/eco4_route_antenna_scratch.def,\
+		ECO4_ROUTE_PASS=antenna ECO4_ROUTE_START=$(ECO4_FLOW)/eco4_route_repaired.def \
+		ECO4_ANTENNA_REPORT=$(ECO4_FLOW)/reports/eco4_antennas_repaired.rpt)
+	$(call eco4_stage,splice_antenna,eco/splice_routes.py $(ECO4_FLOW)/eco4_route_repaired.def $(ECO4_FLOW)/eco4_route_antenna_scratch.def \
+		$(ECO4_FLOW)/reports/eco4_route_antenna_nets.txt,$(ECO4_FLOW)/eco4_route.def,\
+		python3 eco/splice_routes.py --placed $(ECO4_FLOW)/eco4_route_repaired.def --scratch $(ECO4_FLOW)/eco4_route_antenna_scratch.def \
+			--names $(ECO4_FLOW)/reports/eco4_route_antenna_nets.txt --out $(ECO4_FLOW)/eco4_route.def \
+			> $(ECO4_FLOW)/logs/splice_antenna.log 2>&1,)
+	@cat $(ECO4_FLOW)/logs/splice_antenna.log
 
-# The spliced layout read back, checked and timed: release 2.1's filled layout
+# The spliced layout read back, checked and timed: release 2.1's filled layout. Its antenna check
+# in the open router must find nothing.
 eco4-final: eco4-route
 	$(call eco4_layout,fill,eco/eco4_final.tcl,$(ECO4_FLOW)/eco4_route.def,$(ECO4_FLOW)/fill.odb)
+	$(call eco4_stage,antennas,eco/eco4_antennas.tcl $(ECO4_FLOW)/fill.def,$(ECO4_FLOW)/reports/eco4_antennas.rpt,\
+		$(call ECO4_ANTENNAS,$(ECO4_FLOW)/fill.def,$(ECO4_FLOW)/reports/eco4_antennas.rpt,$(ECO4_FLOW)/logs/antennas.log),)
+	@grep -q "Found 0 net violations" $(ECO4_FLOW)/logs/antennas.log || \
+		{ grep "ANT-000\|^Net:" $(ECO4_FLOW)/logs/antennas.log $(ECO4_FLOW)/reports/eco4_antennas.rpt; \
+		echo "FAIL antenna violations in release 2.1's layout"; exit 1; }
 	@sed -n 's/^[A-Z][A-Za-z]* \([^ ]*\) [A-Z][A-Za-z0-9]* (.*/\1/p' $(ECO4_FLOW)/logs/fill.log | tr -d '\\' | sort -u \
 		> $(ECO4_FLOW)/reports/eco4_wiring_fault_nets.txt
 	@if grep -qxF -f $(ECO4_PATCH)/rerouted.txt $(ECO4_FLOW)/reports/eco4_wiring_fault_nets.txt; then \

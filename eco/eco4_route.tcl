@@ -28,14 +28,24 @@ proc dbu {microns} { expr {round($microns * $::dbu)} }
 # router's own check finds in a violation on the spliced layout, with everything else held.
 set pass $::env(ECO4_ROUTE_PASS)
 set named {}
+set places {}
 if {$pass eq "first"} {
     foreach name $patch_rerouted { dict set named $name 1 }
+} elseif {$pass eq "antenna"} {
+    set listed {}
+    foreach name $patch_rerouted { dict set listed $name 1 }
+    set channel [open $::env(ECO4_ANTENNA_REPORT)]
+    foreach {-> name} [regexp -all -line -inline {^Net: (\S+)} [read $channel]] {
+        set name [string map {\\ {}} $name]
+        if {![dict exists $listed $name]} { error "eco4: $name breaks an antenna rule and is not the patch's" }
+        dict set named $name 1
+    }
+    close $channel
 } else {
     detailed_route -check_only -output_drc $report_dir/eco4_route_${pass}_before.drc.rpt
     set listed {}
     foreach name $patch_rerouted { dict set listed $name 1 }
     set channel [open $report_dir/eco4_route_${pass}_before.drc.rpt]
-    set places {}
     foreach line [split [read $channel] \n] {
         if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
             lappend places [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
@@ -196,8 +206,12 @@ dict for {island insts} $islands {
 puts "eco4: [llength $obstructions] keep-out rectangles over [dict size $islands] islands"
 
 # The repair pass keeps its new wires off Metal1. In the first pass the router reached two pins
-# beside held wires by a Metal1 jog that it could not clear again.
-if {$pass ne "first"} { set_routing_layers -signal Metal2-[lindex [split $signal_layers -] end] }
+# beside held wires by a Metal1 jog that it could not clear again. The antenna pass runs its
+# wires on Metal4 and Metal5 alone, below them only to reach pins, so that the driver joins a
+# long wire on the same layer as the gate does.
+set top [lindex [split $signal_layers -] end]
+if {$pass eq "repair"} { set_routing_layers -signal Metal2-$top }
+if {$pass eq "antenna"} { set_routing_layers -signal Metal4-$top }
 if {[dict size $named]} {
     global_route
     detailed_route -output_drc $report_dir/eco4_route_$pass.drc.rpt
