@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Release 2.0 spare islands against the final layout."""
+"""Release 2.0 spare islands against the final layout.
+
+A metal-only release lists the spares it uses with their pins' nets ("used"). Those pins are held
+to the list instead of the tie and open rules, and a used spare flop's Q may carry its new loads.
+Every other rule holds for used and unused spares alike."""
 
 import argparse
 import json
@@ -234,6 +238,9 @@ def read_islands(path):
                     raise ValueError(f"{cell['name']} is of kind {cell['kind']}")
                 if cell["kind"] == "flop" and cell["clock"] not in CLOCK_PORTS:
                     raise ValueError(f"{cell['name']} has clock {cell['clock']}")
+                used = cell.get("used", {})
+                if not isinstance(used, dict) or not all(isinstance(value, str) for value in used.values()):
+                    raise ValueError(f"{cell['name']} has used pins {used!r}, not a map of pin to net")
     except OSError as error:
         raise Unreadable(f"{path}: {error}")
     except (ValueError, KeyError, TypeError) as error:
@@ -267,6 +274,7 @@ class Islands:
         if len(outputs) != 1:
             raise Unreadable(f"{self.tie_master} has {len(outputs)} outputs")
         self.tie_pin = outputs[0].name
+        self.used = {name: cell["used"] for name, cell in self.cells.items() if "used" in cell}
         self.footprints = []
         self.index = defaultdict(list)
         self.hits = defaultdict(list)
@@ -393,15 +401,22 @@ def check_flops(report, islands, netlist, roots):
     problems = {pin: [] for pin in ("CLK", "RESET_B", "SCE", "SCD", "Q", "D")}
     lengths = {"SCD": [], "Q": []}
     spares = islands.flops()
+    checked = Counter()
     for cell in spares:
         name, domain = cell["name"], cell["clock"]
         pins = {pin: netlist.net_of.get((name, pin)) for pin in problems}
+
+        # The used item judges the listed pins, and a used flop's Q feeds its new loads as well
+        if name in islands.used:
+            pins = {pin: net for pin, net in pins.items()
+                    if pin in ("CLK", "RESET_B", "SCE", "SCD") or pin == "D" and "D" not in islands.used[name]}
+        checked.update(pins.keys())
         for pin, net in pins.items():
             if net is None:
                 problems[pin].append(f"{name}/{pin} is on no net")
 
         # Clock: the domain's port through buffers and inverters only, in phase
-        if pins["CLK"]:
+        if pins.get("CLK"):
             _, passed, stop = netlist.trace_up(pins["CLK"], through_buffers_inverters)
             if stop != ("port", domain):
                 problems["CLK"].append(f"{name}/CLK is on {pins['CLK']}, which leads to {netlist.describe(stop)}, "
@@ -409,14 +424,14 @@ def check_flops(report, islands, netlist, roots):
             elif inversions(passed) % 2:
                 problems["CLK"].append(f"{name}/CLK is inverted from {domain} ({inversions(passed)} inverters)")
 
-        if pins["RESET_B"]:
+        if pins.get("RESET_B"):
             root, _, stop = netlist.trace_up(pins["RESET_B"], through_buffers)
             if root != roots[domain]:
                 problems["RESET_B"].append(f"{name}/RESET_B is on {pins['RESET_B']}, whose root through buffers is {root} "
                                            f"({netlist.describe(stop)}), not the {domain} reset {roots[domain]}")
 
         # Repair buffers scan_en with inverter pairs as well, so an even count of inverters is a buffer
-        if pins["SCE"]:
+        if pins.get("SCE"):
             _, passed, stop = netlist.trace_up(pins["SCE"], through_buffers_inverters)
             if stop != ("port", SCAN_ENABLE_PORT):
                 problems["SCE"].append(f"{name}/SCE is on {pins['SCE']}, which leads to {netlist.describe(stop)}")
@@ -424,27 +439,26 @@ def check_flops(report, islands, netlist, roots):
                 problems["SCE"].append(f"{name}/SCE takes {SCAN_ENABLE_PORT} inverted ({inversions(passed)} inverters)")
 
         # Scan neighbours through the cells that hold repair adds in shift mode
-        if pins["SCD"]:
+        if pins.get("SCD"):
             passed, _, problem = scan_in_path(netlist, name)
             if problem:
                 problems["SCD"].append(problem)
             else:
                 lengths["SCD"].append(len(passed))
-        if pins["Q"]:
+        if pins.get("Q"):
             passed, _, problem = scan_out_path(netlist, name)
             if problem:
                 problems["Q"].append(problem)
             else:
                 lengths["Q"].append(len(passed))
 
-        if pins["D"]:
+        if pins.get("D"):
             drivers = netlist.drivers(pins["D"])
             if (len(drivers) != 1 or not islands.is_tie(netlist, *drivers[0])
                     or islands.island_of[drivers[0][0]] != islands.island_of[name]):
                 shown = ", ".join(f"{instance}/{pin}" for instance, pin in drivers) or "nothing"
                 problems["D"].append(f"{name}/D is on {pins['D']}, driven by {shown}, not by a tie of {islands.island_of[name]}")
 
-    count = len(spares)
     titles = {
         "CLK": "spare flop CLK on its domain's clock port through buffers and inverters, ungated and in phase",
         "RESET_B": "spare flop RESET_B under its domain's reset through buffers",
@@ -458,6 +472,7 @@ def check_flops(report, islands, netlist, roots):
             "Q": "flop_scan_out", "D": "flop_d"}
     sides = {"SCD": "from the scan flop or scan-in port ahead", "Q": "to the scan flop or scan-out port behind"}
     for pin, title in titles.items():
+        count = checked[pin]
         figure = f"{count - len({entry.split('/')[0] for entry in problems[pin]})} of {count}"
         if pin in sides and lengths[pin]:
             spread = Counter(lengths[pin])
@@ -693,6 +708,25 @@ def check_chains(report, islands, netlist):
         print(f"     {line}")
 
 
+# Used spares
+def check_used(report, islands, netlist):
+    problems = []
+    pins = 0
+    for name, used in sorted(islands.used.items()):
+        if name not in netlist.components:
+            continue
+        master = islands.macros[netlist.master(name)]
+        for pin, listed in sorted(used.items()):
+            pins += 1
+            net = netlist.net_of.get((name, pin))
+            if pin not in master.pins:
+                problems.append(f"{name}/{pin} is listed, but {master.name} has no such pin")
+            elif net != listed:
+                problems.append(f"{name}/{pin} is on {net or 'no net'}, the list gives {listed}")
+    report.item(f"pins of the {len(islands.used)} used spares on the nets that the list gives", problems,
+                f"{pins - len(problems)} of {pins} pins", f"{PENDING_NAME}:used_pins")
+
+
 # Ties and open outputs
 def check_ties(report, islands, netlist):
     macros = islands.macros
@@ -709,6 +743,8 @@ def check_ties(report, islands, netlist):
         if listed != lef_inputs:
             inputs.append(f"{name}: the list ties {sorted(listed)} of {master.name}, its inputs are {sorted(lef_inputs)}")
         for pin in signal:
+            if pin.name in islands.used.get(name, {}):
+                continue
             net = netlist.net_of.get((name, pin.name))
             if pin.direction != "INPUT":
                 if net is not None:
@@ -724,10 +760,12 @@ def check_ties(report, islands, netlist):
             else:
                 tied_count += 1
     gates = sum(1 for cell in islands.cells.values() if cell["kind"] == "gate")
+    used = sum(1 for name in islands.used if islands.cells[name]["kind"] == "gate")
+    used = f" ({used} used, their listed pins left to the used item)" if used else ""
     report.item("spare gate inputs tied by a tie of their own island", inputs,
-                f"{tied_count} inputs of {gates} gates tied" if not inputs else f"{len(inputs)} problems",
+                f"{tied_count} inputs of {gates} gates tied{used}" if not inputs else f"{len(inputs)} problems",
                 f"{PENDING_NAME}:tied_inputs")
-    report.item("spare gate outputs open", outputs, f"{gates} gates", f"{PENDING_NAME}:open_outputs")
+    report.item("spare gate outputs open", outputs, f"{gates} gates{used}", f"{PENDING_NAME}:open_outputs")
 
     problems = []
     largest = 0
@@ -900,8 +938,14 @@ def check(arguments):
     print(f"list {arguments.islands}: {len(islands.listing['islands'])} islands, {len(islands.cells)} cells, "
           f"{len(islands.flops())} spare flops")
     print(f"resets: clk {roots['clk']} (root of {counts[roots['clk']]} functional clk flops), hclk {roots['hclk']}")
+    if islands.used:
+        used_flops = sum(1 for name in islands.used if islands.cells[name]["kind"] == "flop")
+        print(f"used: {len(islands.used)} spares, {used_flops} of them flops, "
+              f"{sum(len(used) for used in islands.used.values())} pins listed")
 
     check_list(report, islands, layout.components, status)
+    if islands.used:
+        check_used(report, islands, netlist)
     check_distances(report, islands, netlist, flops, arguments.radius)
     check_flops(report, islands, netlist, roots)
     check_chains(report, islands, netlist)
