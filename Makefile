@@ -66,12 +66,14 @@ help:
 test: ci
 
 # CI
-# Release 2.1's bench at both rates carries every earlier test. Release 2.0's flow runs through
-# detailed placement with the islands and the reset trees, as release 2.1 changes only metal.
+# Release 2.1's bench at both rates carries every earlier test. The targeted mutants of the held
+# flag run its cases with the bench's bound checks, which the sign-off bench leaves out. Release
+# 2.0's flow runs through detailed placement with the islands and the reset trees, as release 2.1
+# changes only metal.
 CI_LOGS = build/ci
 CI_SOURCES = rev2-src eco4-src
 CI_BENCH_LANE = eco4-bench
-CI_CHECK_LANE = model-test cases-check grade-design-check grade-design-check-bad xcheck-bad xcheck-eco4 rev2-ci eco4-bench-133
+CI_CHECK_LANE = model-test cases-check grade-design-check grade-design-check-bad xcheck-bad xcheck-eco4 eco4-held-mutants rev2-ci eco4-bench-133
 
 # Two lanes run side by side, 12 threads in all, which leaves 3 of the machine's 15 cores free.
 # The sign-off command builds the bench three times for the bench, coverage and mutants, each
