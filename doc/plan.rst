@@ -1266,6 +1266,161 @@ Building it
 grades. Each stage runs again only when the contents of its inputs change, and
 release 1.1's build in ``build/flow`` is untouched.
 
+Release 2.1: the output-held flag by metal alone
+================================================
+
+Release 2.1 adds ``STATUS`` bit 7 ``OUTPUT_HELD`` and sets ``ID`` to
+0x46422001 (see the interface specification), by metal alone on release 2.0's
+filled database (``build/rev2/flow/fill.def``). Only spare cells are used, and
+no cell is added, removed, moved or resized, fill included. The RTL, model and
+bench changes are ``eco/held_rtl.patch``, ``eco/held_model.patch`` and
+``eco/held_tb.patch``, applied after release 2.0's patches to a copy in
+``build/eco4/src`` (``make eco4-src``). The sky130 reference synthesizes the
+same copy.
+
+In the RTL the core's flag ``held`` is a register of ``config_sync``, beside
+``take``. ``ahb_regs`` takes it through a ``sync_cell`` on ``hclk`` with
+``hresetn`` and keeps ``OUTPUT_HELD`` as a W1C register whose read value is its
+next state, as for ``BUS_ERROR``.
+
+The patch
+---------
+
+``make eco4-patch`` derives the patch before any layout run.
+
+1. The patched RTL is synthesized with release 2.0's script, and the
+   equivalence checker compares it with release 2.0's synthesized netlist. It
+   names ``hrdata`` bits 0 and 7 as the registers whose next state changed,
+   and four registers that only the patched netlist has: ``held``, the two
+   synchronizer stages and ``OUTPUT_HELD``. ``eco/held_patch.py`` stops if
+   the list is any other.
+2. The patch is written over existing nets, which are found by their
+   function, not by name. Every net whose fan-in ends at the AHB inputs is
+   simulated over all 2^19 input patterns, and the read of ``STATUS`` and of
+   ``ID`` are covered by nets that decode ``haddr[11:2]`` and a read
+   transfer. The ``STATUS`` write of the data phase is found the same way over
+   ``write_pending`` and ``write_index``, and ``take`` is the shadow clock
+   gate's enable, checked to be ``request_seen && !config_ack &&
+   !frame_running``. Only nets with room under the fanout limit of 8 are
+   tapped.
+3. The logic, with the islands' kinds:
+
+   ==============================  =====================================  ==============
+   net                             function                               spare
+   ==============================  =====================================  ==============
+   ``eco4_not_ready``              ``!out_ready``                         ``inv_2``
+   ``eco4_not_held``               ``!(out_valid & !out_ready | held)``    ``a21oi``
+   ``eco4_held_d``                 ``!(take | eco4_not_held)``            ``nor2``
+   ``eco4_not_clear``              ``!(write_status & hwdata[7])``        ``nand2``
+   ``eco4_output_held_kept``       ``OUTPUT_HELD & eco4_not_clear``       ``and2``
+   ``eco4_output_held_d``          ``second stage | kept``                ``or2``
+   ``eco4_read_status``            ``haddr[11:2] == 1 & read transfer``   ``and2``
+   ``eco4_status_bit_7``           ``read_status & eco4_output_held_d``   ``and2``
+   ``eco4_hrdata_7_d``             ``hrdata[7]'s D | status_bit_7``       ``or2``
+   ``eco4_read_id``                ``haddr[11:2] == 2 & read transfer``   ``nor2``
+   ``eco4_hrdata_0_d``             ``hrdata[0]'s D | read_id``            ``or2``
+   ==============================  =====================================  ==============
+
+   A set and a clear of ``held`` never meet, so the ``nor2`` gives the clear
+   no priority that matters. The four flops are spare flops with D joined:
+   ``held`` is ``spare_i32_flop_0`` (``clk``), the synchronizer
+   ``spare_i25_flop_1`` and ``spare_i24_flop_1`` (``hclk``), and
+   ``OUTPUT_HELD`` ``spare_i23_flop_1`` (``hclk``). They are on their
+   domains' trees and resets from release 2.0, so only D moves.
+4. Where they go. ``out_ready`` arrives 3.3 ns into the cycle at the east
+   edge, so ``held`` and its three gates are in the island nearest
+   ``out_valid``'s flop (``spare_i32``, 69 um away). ``OUTPUT_HELD`` and its
+   eight gates are in the ``hclk`` island nearest the ``hrdata`` flops
+   (``spare_i23``, the only one that holds three each of ``and2`` and
+   ``or2`` near them). The synchronizer takes the closest pair of other
+   ``hclk`` islands, ``spare_i25`` and ``spare_i24``, 45 um apart, the first
+   stage being the one nearer the flag.
+5. The two long nets are chains of spare buffers from islands on their
+   route, found as the path with fewest hops of at most 500 um (200 um for
+   the first, beside a weak driver): the clear from ``take``'s inverter
+   through five ``buf_4`` (2,103 um), and the flag to the first stage
+   through five ``buf_2`` (1,862 um), the first of them beside the flag's
+   flop so that its Q drives little. ``spare_i39`` gives a ``buf_4`` to
+   one chain and a ``buf_2`` to the other.
+6. Chain 7 is stitched again so that the second stage follows the first
+   (DR-36). The loads of the first stage's Q move to the second stage's Q,
+   the loads of the second stage's Q move to the link that fed it, and the
+   second stage's D and scan input join the first stage's Q. The chain keeps
+   its 894 flops. The second stage moves from place 491 to 498 (counted
+   from 1 at ``scan_in[7]``), right behind the first, and the six flops
+   between move up one place.
+7. Loads are counted on every touched net, and every tie net that loses a
+   load or has a shape over a used spare is named. The patch is joined on a
+   copy of release 2.0's database and proved equal to the patched RTL's
+   synthesized netlist before routing (``make eco4-proof``), from the reset,
+   since the new registers carry the spares' names.
+
+The new paths at the slow corner, on wires estimated from the placement
+before any routing (``make eco4-estimate``):
+
+=========================================  ===========  ===========
+path                                       120 MHz      133 MHz
+=========================================  ===========  ===========
+clear, ``frame_running`` to ``held``       +3.381 ns    +2.548 ns
+set, ``out_ready`` to ``held``             +3.391 ns    +2.558 ns
+crossing, ``held`` to the first stage,     +5.723 ns    +4.890 ns
+maximum delay of one ``clk`` period
+read data bit 7, ``haddr`` to ``hrdata``   +3.132 ns    +3.132 ns
+read data bit 0                            +3.106 ns    +3.106 ns
+=========================================  ===========  ===========
+
+The crossing takes 2.232 ns against the SDC's maximum delay of one core
+period.
+
+Targets
+-------
+
+======================================  ======  ==============================================
+figure                                  target  how it is derived
+======================================  ======  ==============================================
+spare cells used                        25      4 flops, 11 gates, 10 repeaters
+cells added, removed, moved, resized    0       metal only
+nets routed again                       61      21 new nets, 16 existing nets that the patch
+                                                taps, cuts or moves (chain 7's links among
+                                                them), 17 tie nets that lose a load, 10 tie
+                                                nets over a used spare, 3 of them both
+largest load on a touched net           7       ``take``
+``clk`` and ``hclk`` nets changed       0       the spare flops are on their trees already
+chain lengths                           as 2.0  chain 7 changes its order only at the
+                                                synchronizer
+======================================  ======  ==============================================
+
+``build/eco4/flow/patch/patch.txt`` lists each gate with its spare and pins,
+the loads moved, every touched net's loads before and after, and the tie
+nets.
+
+Building it
+-----------
+
+``make eco4`` works on the database as release 1.4's ECO did, in three steps.
+
+1. ``eco/eco4_connect.tcl`` cuts each used spare input from its tie net (the
+   second stage's scan input from its chain link), joins the spare pins to the
+   patch's nets, moves the ``hrdata`` D pins and chain 7's links, and stops if
+   a touched net is over 8 loads, is a clock, or if the first stage drives
+   anything but the second stage's D and scan input.
+2. ``eco/eco4_route.tcl`` routes the 61 nets together in a scratch copy
+   where every other net is special wiring, with release 2.0's keep-out over
+   every island (Metal1, Via1 and Metal2, holes only at the pins of the nets
+   routed here), and ``eco/splice_routes.py`` puts the routes beside the
+   start's own wiring. A repair pass then routes again, in a new scratch
+   copy, each named net that the router's check still finds in a violation
+   on the spliced layout. The rerouted nets carried Metal4 and Metal5 wires
+   in release 2.0, so every signal layer is a mask again whatever the new
+   routes use, and the router may use all five. Antenna faults would be
+   mended by routing, never by a diode.
+3. ``eco/eco4_final.tcl`` reads the layout back, checks placement, antennas,
+   wiring (release 2.0's three loops on untouched nets aside) and design
+   rules, checks every patch pin, writes the scan chains and times the layout
+   on its own extraction, with the new paths in ``reports/eco4_paths.txt``.
+
+``make eco4-handoff`` writes the GDS and views of both grades from it.
+
 Memories
 ========
 
