@@ -859,6 +859,118 @@ A metal-only change with a spare flop
 A combinational spare is used as in release 1.4: cut its inputs off the tie
 net and route them and its output to the logic.
 
+Release 2.1: the output-held flag
+=================================
+
+Release 2.1 is a metal-only change on release 2.0. The base layers, outline,
+pins, pin order, clock trees and port budgets are release 2.0's, and
+sign-off's ``[frozen]`` table checks them against release 2.0's layout,
+cell for cell and fill included. The views name the release commit and run
+029.
+
+What changes for the chip:
+
+* ``STATUS`` bit 7 is ``OUTPUT_HELD``, a W1C bit that records that the
+  symbology mixer held the fused output (``out_ready`` low while
+  ``out_valid`` is high). The interface specification gives the flag, its
+  read delays and how software clears it. In short, software reads ``STATUS``
+  after a run, commits the next set or waits for one already committed,
+  reads ``STATUS`` until ``COPY_PENDING`` is 0, and then writes bit 7. A
+  write made earlier does not stick while the core's flag is still up.
+* ``ID`` reads 0x46422001: base-layer revision 0x20, metal revision 0x01.
+* Nine masks are made again: Metal1 to Metal5 and Via1 to Via4. No layer
+  below Metal1, no cell and no placement differs (``make eco4-masks``).
+* The scan chains keep their lengths. Chain 7's order changes only at the
+  synchronizer, whose second stage now follows its first (below). The chip's
+  scan patterns must come from release 2.1's netlist, since four spare flops
+  now hold state and drive new logic.
+* The timing models keep their arcs. The AHB inputs that decode a read and
+  ``hwdata[7]`` need more setup, ``out_ready`` a little more (below).
+
+=====  ===========================  ===========================
+place  release 2.0, chain 7         release 2.1, chain 7
+=====  ===========================  ===========================
+490    ``homography[232]``          ``homography[232]``
+491    ``spare_i24_flop_1``         ``homography[165]``
+492    ``homography[165]``          (release 2.0's 493 to 497,
+                                    one place up)
+497    (release 2.0's 493 to 497)   ``spare_i25_flop_1``, first
+                                    stage
+498    ``spare_i25_flop_1``         ``spare_i24_flop_1``, second
+                                    stage
+499    ``homography[200]``          ``homography[200]``
+=====  ===========================  ===========================
+
+Places count from 1 at ``scan_in[7]``, and the register names are those of
+``u_ahb_regs``. Every other flop of the eight chains keeps its place.
+
+The timing models, at slow with ``clk`` at 8.333 ns, at the first point of
+each table (``checks/liberty_diff.py``):
+
+======================================  ===========  ===========
+arc                                     release 2.0  release 2.1
+======================================  ===========  ===========
+``hsel`` setup to ``hclk``              2.859 ns     3.644 ns
+``hwrite`` setup to ``hclk``, falling   2.492 ns     3.251 ns
+``hwdata[7]`` setup to ``hclk``         2.841 ns     3.212 ns
+``hwdata[7]`` hold to ``hclk``          -0.153 ns    -0.389 ns
+``out_ready`` setup to ``clk``          0.227 ns     0.352 ns
+``out_ready`` hold to ``clk``           1.361 ns     1.270 ns
+``hclk`` to ``hrdata[7]``               1.379 ns     1.383 ns
+======================================  ===========  ===========
+
+``hready`` and ``htrans[1]`` move with ``hsel``. The read of ``STATUS`` and
+the ``ID`` bit now pass two or three spare gates near the ``hrdata`` flops,
+and ``out_ready`` drives one more inverter. Of the 943 tables, 253 move by
+1 ps or more, most by under 50 ps through the coupling of the new wires, and
+every arc stays within the port budgets that sign-off checks (run 029).
+
+Clock ratio
+-----------
+
+The core's flag stays high for at least three ``clk`` cycles, 25.0 ns at
+120 MHz and 22.5 ns at 133 MHz, and the bench asserts it. The two-flop
+synchronizer catches it only if an ``hclk`` edge falls inside that time with
+room for its setup and hold and for the difference between the crossing's
+rising and falling delays, which we take together as 0.5 ns. So the
+``hclk`` period must not exceed three ``clk`` periods less 0.5 ns: 24.5 ns
+(40.8 MHz) with ``clk`` at 120 MHz and 22.0 ns (45.5 MHz) at 133 MHz. The
+fabric's 66 MHz (15.15 ns) meets both. With a slower ``hclk`` a short hold
+between frames can be missed.
+
+Spares used
+-----------
+
+===============  ===============================================  =====================
+island           cells used                                       for
+===============  ===============================================  =====================
+``spare_i32``    ``flop_0``, ``inv2_0``, ``a21oi``, ``nor2_0``,   the core's flag,
+                 ``buf2``                                         beside ``out_valid``
+``spare_i23``    ``flop_1``, ``nand2_0``, ``and2_0`` to           ``OUTPUT_HELD``, the
+                 ``and2_2``, ``or2_0`` to ``or2_2``, ``nor2_0``   read data and ``ID``
+``spare_i25``    ``flop_1``                                       first stage
+``spare_i24``    ``flop_1``                                       second stage
+``spare_i40``,   ``buf4``                                         repeaters of the
+``spare_i41``,                                                    clear (``take``)
+``spare_i43``,
+``spare_i45``
+``spare_i39``    ``buf4``, ``buf2``                               both chains
+``spare_i31``,   ``buf2``                                         repeaters of the
+``spare_i30``,                                                    crossing
+``spare_i26``
+===============  ===============================================  =====================
+
+The three ``hclk`` spare flops used were the only ones of their islands, so
+7 of the 10 are left. Counting only unused spare flops, 334 of the 884
+``hclk`` flops are now more than 200 um from one, up to 344.6 um
+(``homography[200]``). A later change that needs an ``hclk`` flop beside the
+register file takes it from further away or waits for new base layers. Every
+island keeps at least one ``clk`` spare flop, so every ``clk`` flop keeps one
+within 192.9 um, as in release 2.0. The island list of
+release 2.1, ``build/eco4/flow/reports/islands.json``, marks each used cell
+with its pins' nets.
+
+
 Measured figures
 ================
 

@@ -1410,14 +1410,19 @@ Building it
    routed here), and ``eco/splice_routes.py`` puts the routes beside the
    start's own wiring. A repair pass then routes again, in a new scratch
    copy, each named net that the router's check still finds in a violation
-   on the spliced layout. The rerouted nets carried Metal4 and Metal5 wires
-   in release 2.0, so every signal layer is a mask again whatever the new
-   routes use, and the router may use all five. Antenna faults would be
-   mended by routing, never by a diode.
+   on the spliced layout, with the named nets beside it, on Metal2 to
+   Metal5. An antenna pass then routes again on Metal4 and Metal5 each named
+   net that the open router's antenna check flags, so that its driver joins
+   the long wire on the layer where the gate does; antennas are mended by
+   routing, never by a diode. The rerouted nets carried Metal4 and Metal5
+   wires in release 2.0, so every signal layer is a mask again whatever the
+   new routes use, and the router may use all five.
 3. ``eco/eco4_final.tcl`` reads the layout back, checks placement, antennas,
    wiring (release 2.0's three loops on untouched nets aside) and design
-   rules, checks every patch pin, writes the scan chains and times the layout
-   on its own extraction, with the new paths in ``reports/eco4_paths.txt``.
+   rules, and stops on any fault, checks every patch pin, writes the scan
+   chains and times the layout on its own extraction, with the new paths in
+   ``reports/eco4_paths.txt``. The open router's antenna check of the final
+   layout must find nothing.
 
 ``make eco4-handoff`` writes the GDS and views of both grades from it.
 

@@ -113,9 +113,50 @@ release 2.0's ``fill.def``.
    on untouched nets, and the island check judges what runs over the unused
    spares of ``spare_i23``.
 
+8. A whole sign-off of that layout at 120 MHz then failed one check::
+
+     FAIL  antenna      0 of 1 items passed
+       fail nets: 1 nets break an antenna rule: eco4_crossing_0 on Metal3 at
+       spare_i39_buf2/A (ratio 217.37, at most 200.00)
+
+   The flow's own antenna check had found nothing. The crossing's first
+   hop, 259 um of Metal3, reached the repeater's gate below the layer where
+   its driver joined, so the Metal3 was etched with the gate alone on it.
+   The ECO now runs the open router's antenna check, the command sign-off
+   runs, on the repaired layout, and an antenna pass routes each flagged
+   net again on Metal4 and Metal5 alone, below them only to reach pins.
+   ``eco4_crossing_0`` came clean, and the check of the final layout finds
+   no violation.
+
 The final stage now fails on any violation of the router's check and on any
 wiring fault on a net that the patch routes (the first run's dangling link
-was such a fault).
+was such a fault), and the ECO fails on any antenna violation in the open
+router's check.
+
+Sign-off of the working copy
+============================
+
+A whole sign-off of the last layout at 120 MHz passed every check but
+``record``, which wants a row of ``runs/signoff.csv`` that only a recorded
+run writes::
+
+  SIGNOFF FAIL fusion_blender_eco4 (not signed off): 30 passed; failed: record
+  figures: synth_cells=44339 power_mw=65.742 setup_slack_ns=1.0063 hold_slack_ns=0.059216
+           excepted_endpoints=4020
+
+At 133 MHz, slack, clocks, electrical and frozen passed (setup +0.173 ns,
+hold +0.059 ns). ``make eco4-own-checks`` passed every step on the same
+layout. The release run (029) repeats both from a clean clone.
+
+Sign-off's equivalence check pairs the four spare flops with the new
+registers of the patched RTL unaided, and the crossing check takes the
+held flag's synchronizer under its own entry. The exceptions cover 4
+endpoints more than in release 2.0 (4,020 against 4,016). Listed with
+``checks/excepted_endpoints.tcl`` on this run's folder and compared with
+release 2.0's lists, they are exactly ``spare_i25_flop_1/D``, the first
+stage, reached from ``spare_i32_flop_0/Q`` under the ``set_max_delay`` and
+the ``set_false_path -hold`` from ``clk`` to ``hclk``, in each mode, as for
+every other synchronizer of the block. No other endpoint is new or lost.
 
 Timing on the flow's own extraction, at 7.5 ns (``reports/eco4_paths.txt``):
 
