@@ -865,7 +865,7 @@ Release 2.1: the output-held flag
 Release 2.1 is a metal-only change on release 2.0. The base layers, outline,
 pins, pin order, clock trees and port budgets are release 2.0's, and
 sign-off's ``[frozen]`` table checks them against release 2.0's layout,
-cell for cell and fill included. The views name the release commit and run
+cell for cell and fill included. The views name commit ``668cff3`` and run
 029.
 
 What changes for the chip:

@@ -1321,6 +1321,31 @@ The patch
    ``eco4_hrdata_0_d``             ``hrdata[0]'s D | read_id``            ``or2``
    ==============================  =====================================  ==============
 
+   The existing nets that the patch taps, cuts or moves, by name in release
+   2.0's netlist:
+
+   ==============================  ============================================  ============
+   net                             what it carries                               loads
+   ==============================  ============================================  ============
+   ``net3469``                     ``take``, from ``rebuffer3469``               6 to 7
+   ``net111``                      ``out_ready`` behind its input buffer         3 to 4
+   ``net215``                      ``out_valid``'s flop output                   5 to 6
+   ``_11344_``                     ``haddr[11:2] == 1``                          2 to 3
+   ``_11380_``                     a read transfer                               3 to 4
+   ``_11527_``                     ``haddr[11:2] != 2``                          3 to 4
+   ``net2570``                     no read transfer                              5 to 6
+   ``_11438_``                     the ``STATUS`` write of the data phase        3 to 4
+   ``net107``                      ``hwdata[7]`` behind its input buffer         5 to 6
+   ``_11576_``, ``_11382_``        ``hrdata[7]`` and ``hrdata[0]``'s D, which    1 to 1
+                                   move to the new ``or2``
+   ``scan_q_117``                  the held flag's Q                             1 to 3
+   ``scan_q_159``                  ``OUTPUT_HELD``'s Q                           1 to 2
+   ``scan_q_161``, ``scan_q_160``  the two stages' Q, chain 7's links            1 to 2
+   ``homography[232]``             the link that fed the second stage            3 to 3
+   17 tie nets                     the used spares' inputs, cut                  one load
+                                                                                 less each
+   ==============================  ============================================  ============
+
    A set and a clear of ``held`` never meet, so the ``nor2`` gives the clear
    no priority that matters. The four flops are spare flops with D joined:
    ``held`` is ``spare_i32_flop_0`` (``clk``), the synchronizer

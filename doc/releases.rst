@@ -9,6 +9,60 @@ rebuilds its layout and signs it off. Below, each release is described as it
 was built, with the runs that signed it off. Run numbers refer to the records
 in ``runs/``, whose table is ``runs/runs.csv``.
 
+Release 2.1
+===========
+
+Release 2.1 is the commit whose message begins "Release 2.1: the output-held
+flag". It is metal-only ECO 4 of release 2.0: ``STATUS`` bit 7
+``OUTPUT_HELD``, set from the core's held flag through a two-flop ``hclk``
+synchronizer and cleared by a W1C or ``hresetn``, and ``ID`` 0x46422001
+(base-layer revision 0x20, metal revision 0x01). It is made from 25 spare
+cells of release 2.0's islands: four spare flops (the core's flag, the two
+synchronizer stages, ``OUTPUT_HELD``), eleven gates and two chains of five
+spare buffers each, with no cell added, removed, moved or resized. The RTL,
+model and testbench changes are patches in ``eco/`` applied after release
+2.0's.
+
+``make eco4`` derives the patch before any layout (``eco/held_patch.py``):
+the changed and new registers from the equivalence checker, the tapped nets
+by their function, the spares by place, the repeater chains, chain 7's
+stitch and the targets. It proves the patched netlist equal to the new RTL,
+joins the spares and routes the 61 named nets with every other net held and
+release 2.0's keep-out over the islands, repairs what the router's check and
+the open router's antenna check find, and reads the layout back
+(*Design specification*, Release 2.1, and run 028). Before routing, the
+chosen flops were joined and chain 7 stitched again on a copy of release
+2.0's database, and sign-off's crossing check and slack passed at both rates
+(``make eco4-trial``). The release has its own sign-off configurations at
+both rates (``signoff/fusion_blender_eco4.toml`` and ``_eco4_133.toml``),
+with a ``[frozen]`` table keeping ``base_layers``, pins, pin order, outline
+and clock tree against release 2.0's layout, the targets derived from the
+patch, and a crossing entry for the held flag. ``make signoff-2.0`` keeps
+release 2.0's two configurations.
+
+``make signoff`` from a clean clone of commit ``668cff3``, beside the folder
+that holds the specification's lock, built release 1.1's layout, ECO 1 to
+ECO 3, release 2.0 and ECO 4, gave SIGNOFF PASS in both of release 2.1's
+configurations with the lock check passed, and passed every own check on its
+layout in 3 hours 59 minutes 16 seconds (run 029). All six layouts are byte for byte those of the
+working copy, and releases 1.1 to 2.0 equal runs 017 to 027. The mask
+comparison lists 9 masks to be made again, Metal1 to Metal5 and Via1 to
+Via4. Against release 2.0 the AHB read data path at slow falls from +3.515 to
++3.425 ns through the read of bit 7, and the shift mode's setup by about
+85 ps on that path. Hold falls by 0.3 ps at fast and 4 ps at slow,
+``hclk``'s latest arrival rises by 6 ps and its skew by 3 ps, and the power
+bound by 0.1 mW, all through the coupling of the new wires. Setup, recovery,
+the ``clk`` tree, IR drop and the EM margins are unchanged (run 029 gives
+each).
+
+CI moved to release 2.1's bench at both rates, which carries every earlier
+test, and runs it in two lanes side by side with release 2.0's placement
+and the targeted mutants of the flag. ``make test`` in a fresh clone with an
+empty home passed in 19 minutes 9 seconds on an otherwise idle machine.
+
+Release 1.3's four open items stay open for releases 1.3 and 1.4. Releases
+2.0 and 2.1 have none.
+
 Release 2.0
 ===========
 

@@ -111,6 +111,34 @@ fusion_blender_eco3_133,setup_slack_ns,0.179415
 fusion_blender_eco3_133,synth_cells,44326
 fusion_blender_eco3_133,timed_endpoints,33897
 fusion_blender_eco3_133,wire_length_um,2.80079e+06
+fusion_blender_eco4,bench_cycles_per_kpixel,1353
+fusion_blender_eco4,cell_area_um2,952373
+fusion_blender_eco4,core_area_um2,4.38368e+06
+fusion_blender_eco4,die_area_um2,4.61435e+06
+fusion_blender_eco4,excepted_endpoints,4020
+fusion_blender_eco4,exceptions,16
+fusion_blender_eco4,hold_slack_ns,0.059216
+fusion_blender_eco4,max_delays_ns,48.333
+fusion_blender_eco4,period_ns,8.333
+fusion_blender_eco4,power_mw,65.7419
+fusion_blender_eco4,setup_slack_ns,1.00629
+fusion_blender_eco4,synth_cells,44339
+fusion_blender_eco4,timed_endpoints,34561
+fusion_blender_eco4,wire_length_um,2.85418e+06
+fusion_blender_eco4_133,bench_cycles_per_kpixel,1353
+fusion_blender_eco4_133,cell_area_um2,952373
+fusion_blender_eco4_133,core_area_um2,4.38368e+06
+fusion_blender_eco4_133,die_area_um2,4.61435e+06
+fusion_blender_eco4_133,excepted_endpoints,4020
+fusion_blender_eco4_133,exceptions,16
+fusion_blender_eco4_133,hold_slack_ns,0.059216
+fusion_blender_eco4_133,max_delays_ns,47.5
+fusion_blender_eco4_133,period_ns,7.5
+fusion_blender_eco4_133,power_mw,72.9972
+fusion_blender_eco4_133,setup_slack_ns,0.17329
+fusion_blender_eco4_133,synth_cells,44339
+fusion_blender_eco4_133,timed_endpoints,34561
+fusion_blender_eco4_133,wire_length_um,2.85418e+06
 fusion_blender_rev2,bench_cycles_per_kpixel,1353
 fusion_blender_rev2,cell_area_um2,952373
 fusion_blender_rev2,core_area_um2,4.38368e+06
