@@ -71,3 +71,7 @@ EQUIV_CHANGED = sed -n 's/.*Found difference for PO: \(.*\):data (index [0-9]*)$
 # one of the netlists has, one a line
 EQUIV_CHANGED_POINTS = sed -n -e 's/.*points that differ[^:]*: //p' -e 's/.*registers without partner[^:]*: //p' \
 	$(1)/eqcheck.log | tr ',' '\n' | sed -e 's/^ *//' -e 's/^candidate //' -e 's/:data$$//' | grep -v '^$$'
+
+# $(call EQUIV_POINTS,folder): every point that differs, from the job's report, as "register kind"
+# (data, clear, ...), and "register unpaired-DESIGN" for one that only one netlist has
+EQUIV_POINTS = python3 tools/equiv_points.py $(1)/report.json
