@@ -25,7 +25,14 @@ DR-29 to DR-33 were added. The metal-only ECO 4 (release 2.1) was reviewed from
 the requirements, the plan and release 2.0 as built, working the flag's
 sequences through the configuration synchronizer and the blend stage, the
 synchronizer against sign-off's crossing rules and the scan stitcher, and the
-budgets of the two long nets. These held, and DR-34 to DR-37 were added. Each
+budgets of the two long nets. These held, and DR-34 to DR-37 were added.
+Release 2.2 mends a fault found after release 2.1 (DR-38). Its plan was reviewed
+from the requirements, the plan, the interface specification and release 2.1
+as built, working each reset alone and together, power-up, reads in the first
+cycle after each reset, the held flag's reads, the ``ID`` change, the
+constant nets, timing, scan and the derived targets through it. The metal
+change held, and DR-39 to DR-43 were added, four on the specification's text
+and one older fault in the handshake. Each
 row gives the failing case, the fix that went into the specification, and the
 test or run that covers it.
 A row whose test does not exist yet says so.
@@ -464,3 +471,71 @@ A row whose test does not exist yet says so.
      - The specification says that the two never meet, and why.
      - A bench assertion, active in every run of release 2.1's bench, that
        ``out_valid`` is low in every ``take`` cycle.
+   * - DR-38
+     - ``hresetn`` alone while the core runs frames: the reads of ``STATUS``
+       that end on the first two ``hclk`` edges after the release return
+       0x00000001 (in reset, idle, no weights), because ``hresetn`` resets
+       the synchronizers of ``CORE_RESET``, ``BUSY`` and ``WEIGHTS_VALID``.
+       The core never left its state.
+     - medium
+     - Release 2.2 takes the three synchronizers out of ``hresetn``, as the
+       acknowledge synchronizer was, by metal alone. The specification gives
+       the reads after the release in each release.
+     - The ``resets`` test of release 2.2's bench: three frames, ``hresetn``
+       alone for 8 cycles in the second, four ``STATUS`` reads from the first
+       edge after the release, each 0x00000022, at both rates.
+       ``make eco5-status-before`` runs it on a copy without the mend, where
+       it must fail at the first read, and ``make eco5-gate-registers`` on
+       the routed netlist.
+   * - DR-39
+     - The specification's row for ``rst_n`` alone said ``BUSY`` reads 0.
+       With a committed set still pending the request and ``COPY_PENDING``
+       stay 1 through the core's reset, so ``BUSY`` reads 1.
+     - low
+     - The row says that ``BUSY`` and ``COPY_PENDING`` stay 1 while a set is
+       pending.
+     - Text only; the bench has no case that reads ``BUSY`` during ``rst_n``
+       with a set pending.
+   * - DR-40
+     - The row for ``hresetn`` alone gave 0x00000022 for every read. After a
+       take that changed the size, ``WEIGHTS_VALID`` is 0, and a run can end
+       during the reads.
+     - low
+     - The row says that the reads show the core's levels, and gives
+       0x00000022 only as the example of a run with valid weights.
+     - The bench's case covers the example (second of three frames, weights
+       valid); there is no case with weights invalid or a run ending during
+       the reads.
+   * - DR-41
+     - The row for both resets gave the reset values from the first read
+       after ``hresetn`` rises. With ``rst_n`` released well before
+       ``hresetn`` the core is already out of reset at that read.
+     - low
+     - The row says that the reads show the core's levels, 0x00000001 when
+       both are released on one edge.
+     - Text only; the bench's cases release both resets together.
+   * - DR-42
+     - The change, like the acknowledge synchronizer before it, needs
+       ``hclk`` to run while ``hresetn`` is low, which the integration notes
+       asked only at power-up. With ``hclk`` stopped during ``hresetn`` and
+       a run ending inside it, the first reads would show ``BUSY`` 1.
+     - low
+     - The integration notes, the plan's minimum reset length and the
+       interface specification ask for ``hclk`` running through every
+       ``hresetn``.
+     - A requirement on the chip; the bench always runs ``hclk``.
+   * - DR-43
+     - Older than release 2.2. The core takes a set at a ``clk`` edge and
+       ``rst_n`` falls 1 to 4 ns later: the acknowledge pulse is shorter
+       than an ``hclk`` period and is usually not seen, so the request stays
+       pending and the core takes the same set again after its reset. The
+       plan says that such a set is cleared and the host commits again; a
+       host that does so gets ``COMMIT_LOST``, or more frames than it asked
+       for once the handshake has closed.
+     - medium
+     - None in release 2.2, whose change is limited to the ``STATUS``
+       synchronizers and ``ID``. Listed as a known weakness: the host should
+       read ``COPY_PENDING`` after ``rst_n`` and commit again only if it is
+       0.
+     - Open. The bench's sweep of ``rst_n`` across a commit accepts either
+       outcome, so it does not catch the case.

@@ -162,12 +162,12 @@ offset   name             access  reset       fields
                                               ``COMMIT_LOST`` (W1C), bit 5 ``WEIGHTS_VALID``, bit 6
                                               ``BUS_ERROR`` (W1C, from release 1.2), bit 7
                                               ``OUTPUT_HELD`` (W1C, from release 2.1)
-0x008    ``ID``           R       0x46422001  from release 1.4, a constant: bits 31:16 part number
+0x008    ``ID``           R       0x46422002  from release 1.4, a constant: bits 31:16 part number
                                               0x4642, bits 15:8 base-layer revision 0x20, bits 7:0
-                                              metal revision 0x01 (from release 2.1). Release 2.0
-                                              read 0x46422000 and release 1.4 0x46421301
-                                              (base-layer revision 0x13, metal revision 0x01).
-                                              Every write gets ERROR
+                                              metal revision 0x02 (from release 2.2). Release 2.1
+                                              read 0x46422001, release 2.0 0x46422000 and release
+                                              1.4 0x46421301 (base-layer revision 0x13, metal
+                                              revision 0x01). Every write gets ERROR
 0x00C    ``FRAME_COUNT``  RW      0           bits 15:0, frames to run after the set is taken
 0x010    ``OUT_SIZE``     RW      0           bits 10:0 width ``W``, bits 26:16 height ``H``
 0x014    ``SRC_SIZE``     RW      0           bits 10:0 width ``SW``, bits 26:16 height ``SH``
@@ -199,8 +199,8 @@ returns the word from the first transfer after reset. The part number stays
 layers (wells, diffusion, poly and contacts) the part has, in binary-coded
 decimal: 0x20 for the new base of release 2.0 (0x13 in release 1.4, on the
 base of release 1.3). The metal revision counts the metal-only changes on
-that base: 0x01 for release 2.1, 0x00 for release 2.0 (0x01 for release 1.4
-on its own base). A later metal-only
+that base: 0x02 for release 2.2, 0x01 for release 2.1, 0x00 for release 2.0
+(0x01 for release 1.4 on its own base). A later metal-only
 change raises it by metal alone, with spare cells; a change of the base
 layers sets a new base-layer revision and the metal revision back to 0x00.
 Releases up to 1.3 have no ``ID``: a read of 0x008 gets ERROR there (1.2,
@@ -215,6 +215,38 @@ copy until the core has run the set's frames, and while the core runs frames.
 ``WEIGHTS_VALID`` shows the core's weights-valid flag. The core-side bits pass
 through two-flop synchronizers, so they lag the core by up to three ``hclk``
 cycles.
+
+From release 2.2, ``hresetn`` does not reset the synchronizers of
+``CORE_RESET``, ``BUSY`` and ``WEIGHTS_VALID``, as it never reset that of the
+acknowledge. ``hresetn`` alone leaves the core as it is, so every read of
+``STATUS`` from the first transfer after ``hresetn`` rises shows the core's
+reset, busy and weights-valid levels with the lag above, and never the
+synchronizers' reset value. This needs ``hclk`` to run while ``hresetn`` is
+low, as it must for the reset's minimum of 8 cycles: both stages then follow
+the core through the reset. ``hresetn`` still clears the W1C bits,
+``OUTPUT_HELD``, and ``COPY_PENDING`` with the request.
+
+==================================================  ====================================================
+event                                               ``STATUS`` reads bits 0, 1 and 5 as
+==================================================  ====================================================
+``hresetn`` alone, for at least 8 ``hclk`` cycles   the core's levels, with the lag above, in every read,
+with ``hclk`` running, rising before ``hclk`` edge  the one whose address phase ends on E1 included.
+E1                                                  For example, in the middle of a run with valid
+                                                    weights, 0x00000022 (``BUSY``, ``WEIGHTS_VALID``)
+                                                    from E1 on
+the same in release 2.1 and earlier                 ``CORE_RESET`` 1, ``BUSY`` 0 and ``WEIGHTS_VALID`` 0
+                                                    (0x00000001) in the reads that end on E1 and E2,
+                                                    the core's levels from E3
+``rst_n`` alone                                     ``CORE_RESET`` 1 and ``WEIGHTS_VALID`` 0 with the
+                                                    lag above. ``BUSY`` is 0 with the same lag, unless
+                                                    a committed set is still pending: ``COPY_PENDING``
+                                                    and ``BUSY`` then stay 1 until the core takes it
+both resets                                         the core's levels with the lag above: ``CORE_RESET``
+                                                    1 while the core's synchronized reset is asserted.
+                                                    Released on one ``hclk`` edge, the first read shows
+                                                    0x00000001; with ``rst_n`` released well before
+                                                    ``hresetn``, the core may already be out of reset
+==================================================  ====================================================
 
 Output held (from release 2.1)
 ------------------------------
@@ -322,6 +354,9 @@ next address phase a read of ``ID`` (from      ``ID`` word with OKAY
 release 1.4)
 read of ``ID`` in the first cycle after        taken: OKAY with the ``ID`` word. ``hresetn`` alone,
 ``hresetn`` rises (from release 1.4)           without ``rst_n``, leaves ``ID`` as it is
+read of ``STATUS`` in the first cycle after    taken: OKAY with ``CORE_RESET``, ``BUSY`` and
+``hresetn`` rises, ``rst_n`` high (from        ``WEIGHTS_VALID`` as the core has them, lagged as
+release 2.2)                                   always; the W1C bits and ``OUTPUT_HELD`` read 0
 W1C of ``OUTPUT_HELD`` while the synchronized  ``OUTPUT_HELD`` stays set. The set wins, as for
 ``held`` is 1 (from release 2.1)               ``BUS_ERROR``
 W1C of ``OUTPUT_HELD`` after the take that     ``OUTPUT_HELD`` is cleared, and a read in the next
@@ -341,4 +376,5 @@ after ``rst_n`` rises                          until the core's synchronized res
 =============================================  ==========================================================
 
 The rows on ERROR responses and ``BUS_ERROR`` hold from release 1.2, those
-on ``ID`` from release 1.4, and those on ``OUTPUT_HELD`` from release 2.1.
+on ``ID`` from release 1.4, those on ``OUTPUT_HELD`` from release 2.1, and
+the one on ``STATUS`` after ``hresetn`` from release 2.2.

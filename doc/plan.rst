@@ -415,11 +415,15 @@ Minimum reset length
 ``rst_n`` must be low for at least 16 ``clk`` cycles (133 ns) and 4 ``hclk``
 cycles, whichever is longer. That covers the core's reset synchronizer, the
 status synchronizers into ``hclk`` and the acknowledge's return.
-``hresetn`` must be low for at least 8 ``hclk`` cycles (121 ns). In that time a
+``hresetn`` must be low for at least 8 ``hclk`` cycles (121 ns), with ``hclk``
+running. In that time a
 request dropped by the reset is seen low by the core within 3 ``clk`` cycles
 and its acknowledge, if raised, falls and reaches the ``hclk`` side within 2
 ``hclk`` cycles more (55 ns in all). The acknowledge synchronizer is therefore
-not reset by ``hresetn``.
+not reset by ``hresetn``. From release 2.2 neither are the synchronizers of
+``CORE_RESET``, ``BUSY`` and ``WEIGHTS_VALID``: ``hresetn`` alone leaves the
+core as it is, and in its 8 cycles ``hclk`` fills both stages with the core's
+levels, so ``STATUS`` shows them from the first transfer after the release.
 
 Clocks and test
 ===============
@@ -1450,6 +1454,114 @@ Building it
    layout must find nothing.
 
 ``make eco4-handoff`` writes the GDS and views of both grades from it.
+
+Release 2.2: STATUS after hresetn alone, by metal alone
+=======================================================
+
+In releases up to 2.1 ``hresetn`` reset the synchronizers that carry the
+core's ``CORE_RESET``, ``BUSY`` and ``WEIGHTS_VALID`` into ``STATUS``. After
+``hresetn`` alone, with the core still running, the reads that ended on the
+first two ``hclk`` edges after the release returned 0x00000001 (in reset,
+idle, no weights), which the core never was. Release 2.2 takes the three
+synchronizers out of ``hresetn``, as the acknowledge synchronizer always was,
+and sets ``ID`` to 0x46422002, by metal alone on release 2.1's filled
+database (``build/eco4/flow/fill.def``). No cell is added, removed, moved or
+resized, and no spare cell is newly used. The changes to RTL and model are
+``eco/status_id_rtl.patch`` (the ``ID`` value), ``eco/status_rtl.patch`` (the
+three synchronizers' reset tied inactive) and ``eco/status_model.patch``, and
+the bench's is ``eco/status_tb.patch``, applied after release 2.1's patches to
+a copy in ``build/eco5/src`` (``make eco5-src``). The held flag's
+synchronizer keeps ``hresetn``, since ``OUTPUT_HELD`` is a register that
+``hresetn`` clears and its reads after the release are specified as 0, 0,
+then 1.
+
+The patch
+---------
+
+``make eco5-patch`` derives it before any layout run.
+
+1. The patched RTL is synthesized with release 2.0's script and compared with
+   release 2.1's synthesized netlist. The equivalence job must name exactly
+   the six synchronizer flops at their clear and ``hrdata`` bits 0 and 1 at
+   their data, or ``eco/status_patch.py`` stops. The points are read from
+   the job's report, since its log shortens a list of more than four.
+2. Each synchronizer's two flops leave the ``hresetn`` tree leaf that they
+   share and join one net of the constant-one tree, the buffers and inverters
+   that the flow built below the synthesized ``tiehi`` cell to give every
+   flop without a reset its ``RESET_B``. The script finds that tree by
+   function, counts each net's value through the inverters, and takes, for
+   the three pairs together, the nets with room under the fanout limit of 8
+   that lie nearest the flops.
+3. ``ID``'s metal revision goes from 1 to 2, so the read select of ``ID``
+   moves from ``hrdata[0]``'s next state to ``hrdata[1]``'s. Release 2.1 put
+   it into ``hrdata[0]`` through the spare ``or2`` ``spare_i23_or2_2``. That
+   gate stays: its output goes on a new net ``eco5_hrdata_1_d`` to
+   ``hrdata[1]``'s D pin, its other input takes ``hrdata[1]``'s old
+   next-state net, and ``hrdata[0]``'s D pin goes back to its own next-state
+   net. The or2's old output net is left without pins and removed.
+
+=============================================  =======================  ===================  ======
+pins                                           from                     to                   loads
+=============================================  =======================  ===================  ======
+``u_core_reset_sync`` RESET_B, both stages     ``reset_ahb_l1_40_out``  ``net1003``          5 to 7
+``u_busy_sync`` RESET_B, both stages           ``reset_ahb_l1_41_out``  ``net1061``          5 to 7
+``u_weights_valid_sync`` RESET_B, both stages  ``reset_ahb_l1_57_out``  ``net1067``          1 to 3
+``hrdata[0]`` D                                ``eco4_hrdata_0_d``      ``_11382_``          1 to 1
+``spare_i23_or2_2`` A                          ``_11382_``              ``_11406_``          1 to 1
+``spare_i23_or2_2`` X                          ``eco4_hrdata_0_d``      ``eco5_hrdata_1_d``  0 to 1
+``hrdata[1]`` D                                ``_11406_``              ``eco5_hrdata_1_d``
+=============================================  =======================  ===================  ======
+
+The three ``hresetn`` leaves go from 8 loads to 6. The constant-one nets are
+those of ``u_ack_sync`` (``net1003``) and of nearby holding registers, 50 to
+87 um from the flops by the script's estimate. ``build/eco5/flow/patch/
+patch.txt`` lists every pin, the loads of every touched net before and
+after, and the nets chosen.
+
+The patched netlist is proved equal to the patched RTL's synthesized netlist
+before routing (``make eco5-proof``).
+
+Targets
+-------
+
+======================================  ======  ==============================================
+figure                                  target  how it is derived
+======================================  ======  ==============================================
+spare cells newly used                  0       the or2 of release 2.1 serves bit 1
+cells added, removed, moved, resized    0       metal only
+nets routed again                       9       3 ``hresetn`` leaves, 3 constant-one nets,
+                                                ``hrdata[0]``'s and ``hrdata[1]``'s old
+                                                next-state nets, the or2's new output
+nets removed                            1       the or2's old output net
+``nets_rerouted`` in sign-off           10      the 9 and the removed net, which a comparison
+                                                by name may count
+largest load on a touched net           7       ``net1003`` and ``net1061``
+``clk`` and ``hclk`` nets changed       0
+chain order                             as 2.1  no scan pin moves
+======================================  ======  ==============================================
+
+Building it
+-----------
+
+``make eco5`` works as release 2.1's ECO did, and uses its routing script.
+
+1. ``eco/eco5_connect.tcl`` moves the pins that the patch lists on a copy of
+   release 2.1's database, creates the or2's new output net and removes the
+   old one, and stops if a pin is not on the net the patch found it on, a
+   touched net is over 8 loads or is a clock, or the cell count changes.
+2. ``eco/eco4_route.tcl`` routes the nine nets in a scratch copy where every
+   other net is held as special wiring, with release 2.0's keep-out over the
+   islands, and ``eco/splice_routes.py`` puts the routes beside the start's
+   wiring. The repair and antenna passes follow as in release 2.1; a pass
+   that names no net leaves the layout as it is.
+3. ``eco/eco5_final.tcl`` reads the layout back, checks placement, antennas,
+   wiring (release 2.0's three loops on untouched nets aside) and design
+   rules, checks every moved pin and that the removed net is gone, writes
+   the scan chains and times the layout, with the changed paths in
+   ``reports/eco5_paths.txt``. The open router's antenna check of the final
+   layout must find nothing.
+
+``make eco5-handoff`` writes the GDS and the views of both grades.
 
 Memories
 ========
