@@ -319,7 +319,12 @@ def read_move(arguments):
 
 
 def compare(arguments):
-    chain, moved, after = read_move(arguments)
+    if arguments.unchanged:
+        if any(value is not None for value in (arguments.patch, arguments.chain, arguments.moved, arguments.after)):
+            raise Unreadable("--unchanged takes no move")
+        chain, moved, after = None, None, None
+    else:
+        chain, moved, after = read_move(arguments)
     start = Netlist(arguments.start)
     eco = Netlist(arguments.eco)
     before, before_problems = chains_of(start, arguments.chains)
@@ -328,13 +333,13 @@ def compare(arguments):
           f"{sum(len(order) for order in before.values())} flops on {len(before)} chains")
     print(f"ECO {arguments.eco}: {len(eco.instances)} instances, "
           f"{sum(len(order) for order in now.values())} flops on {len(now)} chains")
-    print(f"move: {moved} after {after} on chain {chain}")
+    print(f"move: {moved} after {after} on chain {chain}" if chain is not None else "move: none, every chain as the start")
 
     failures = []
     for label, problems in (("start", before_problems), ("ECO", now_problems)):
         for problem in problems:
             failures.append(f"the {label} netlist's {problem}")
-    if chain not in before:
+    if chain is not None and chain not in before:
         failures.append(f"chain {chain} is not among the {arguments.chains} chains")
 
     # The move's own chain before the change
@@ -367,7 +372,7 @@ def compare(arguments):
             failures.append(f"chain {index}: {len(wrong)} positions differ from {rule}, first at {first + 1}: "
                             f"{at(found, first)} where {at(expected[index], first)} was expected")
 
-    if chain in now and moved in now[chain]:
+    if chain is not None and chain in now and moved in now[chain]:
         order = now[chain]
         place = order.index(moved)
         print(f"chain {chain} of the ECO around {moved}, counted from {SCAN_IN.format(chain)}:")
@@ -379,8 +384,11 @@ def compare(arguments):
     if failures:
         print("chain order: FAIL")
         return 1
-    print(f"PASS {len(before)} chains of the same length, chain {chain} with {moved} now right after {after}, "
-          f"the others in the start's order")
+    if chain is None:
+        print(f"PASS {len(before)} chains of the same length, each in the start's order")
+    else:
+        print(f"PASS {len(before)} chains of the same length, chain {chain} with {moved} now right after {after}, "
+              f"the others in the start's order")
     print("chain order: PASS")
     return 0
 
@@ -394,6 +402,7 @@ def main():
     parser.add_argument("--chain", type=int, help="chain that holds the move")
     parser.add_argument("--moved", help="flop that the change moves on its chain")
     parser.add_argument("--after", help="flop that the moved one must follow")
+    parser.add_argument("--unchanged", action="store_true", help="no move: every chain keeps the start's order")
     arguments = parser.parse_args()
     try:
         return compare(arguments)

@@ -60,13 +60,14 @@ eco4-diff: eco4-synth rev2-synth
 # $(call ECO4_ANTENNAS,DEF,report,log): the open router's antenna check, which sign-off runs too
 ECO4_ANTENNAS = ANTENNA_DEF=$(strip $(1)) ANTENNA_REPORT=$(strip $(2)) openroad -no_splash -threads 4 -exit eco/eco4_antennas.tcl > $(strip $(3)) 2>&1
 
-# The patch, derived before any layout run from release 2.0's filled layout and netlist
+# The patch, derived before any layout run from release 2.0's filled layout and netlist, which
+# are made first
 ECO4_START_FLOW = $(REV2_FLOW)
 ECO4_START = $(ECO4_START_FLOW)/fill.odb
 ECO4_START_DEF = $(ECO4_START_FLOW)/fill.def
 ECO4_PATCH = $(ECO4_FLOW)/patch
 
-eco4-patch: eco4-diff
+eco4-patch: eco4-diff rev2
 	$(call eco4_stage,patch,eco/held_patch.py eco/id_patch.py $(ECO4_DIFF)/changed.txt $(ECO4_START_FLOW)/fill.v $(ECO4_START_DEF) $(ECO4_START_FLOW)/reports/islands.json,\
 		$(ECO4_PATCH)/patch.tcl,\
 		python3 eco/held_patch.py --changed $(ECO4_DIFF)/changed.txt --netlist $(ECO4_START_FLOW)/fill.v --def $(ECO4_START_DEF) \
