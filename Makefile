@@ -31,12 +31,16 @@ include eco/eco4.mk
 include eco/eco4_bench.mk
 include eco/eco4_checks.mk
 include eco/held_mutants.mk
+include eco/eco5.mk
+include eco/eco5_bench.mk
+include eco/eco5_checks.mk
 
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml
-# Release 2.1, the OUTPUT_HELD flag by metal alone on release 2.0's base layers, signs off at the
-# specified 120 MHz and at the 133 MHz grade. Releases 1.1 to 2.0 keep their configurations, run
-# by signoff-1.2 to signoff-2.0.
-SIGNOFF_GRADES = $(DESIGN)_eco4 $(DESIGN)_eco4_133
+# Release 2.2, STATUS after hresetn alone by metal alone on release 2.1's layout, signs off at the
+# specified 120 MHz and at the 133 MHz grade. Releases 1.1 to 2.1 keep their configurations, run
+# by signoff-1.2 to signoff-2.1.
+SIGNOFF_GRADES = $(DESIGN)_eco5 $(DESIGN)_eco5_133
+SIGNOFF_GRADES_21 = $(DESIGN)_eco4 $(DESIGN)_eco4_133
 SIGNOFF_GRADES_20 = $(DESIGN)_rev2 $(DESIGN)_rev2_133
 SIGNOFF_GRADES_14 = $(DESIGN)_eco3 $(DESIGN)_eco3_133
 SIGNOFF_GRADES_13 = $(DESIGN)_eco2 $(DESIGN)_eco2_133
@@ -46,8 +50,9 @@ SIGNOFF_JOBS ?= 8
 .PHONY: help test ci model-test cases cases-check grade-design-check grade-design-check-bad bench bench-133 xcheck xcheck-bad xcheck-rev2
 
 help:
-	@echo "make test        the CI run: model, cases, release 2.1's bench with coverage and mutants, release 2.0's flow through placement with its checks, logs in build/ci"
-	@echo "make signoff     release 1.1, ECO 1 to ECO 3, release 2.0 and ECO 4 from RTL to GDS, the sign-off command at 120 and 133 MHz on release 2.1, and its own checks"
+	@echo "make test        the CI run: model, cases, release 2.2's bench with coverage and mutants, the STATUS test before the mend, release 2.0's flow through placement with its checks, logs in build/ci"
+	@echo "make signoff     release 2.0, ECO 4 and ECO 5 from RTL to GDS, the sign-off command at 120 and 133 MHz on release 2.2, and its own checks"
+	@echo "make signoff-2.1 release 2.1 signed off in its two configurations, with its own checks"
 	@echo "make signoff-2.0 release 2.0 signed off in its two configurations, with its own checks"
 	@echo "make signoff-1.4 release 1.4 signed off in its two configurations, with its own checks"
 	@echo "make signoff-1.3 release 1.3 signed off in its two configurations, with its own checks"
@@ -58,6 +63,7 @@ help:
 	@echo "make eco3        ECO 3, the read-only ID register from spare cells, on release 1.3's filled layout, in build/eco3"
 	@echo "make rev2        release 2.0, new base layers with the spare islands placed before placement, in build/rev2"
 	@echo "make eco4        ECO 4, the OUTPUT_HELD flag from spare cells, on release 2.0's filled layout, in build/eco4"
+	@echo "make eco5        ECO 5, STATUS after hresetn alone and ID 0x46422002, on release 2.1's filled layout, in build/eco5"
 	@echo "make handoff     the final layout's GDS and views in build/handoff, with their manifest"
 	@echo "make eco-loop    the ECO stage on sign-off's parasitics, then make signoff again"
 	@echo "make em          power by corner, feed-point currents and electromigration of the final layout"
@@ -66,21 +72,25 @@ help:
 test: ci
 
 # CI
-# Release 2.1's bench at both rates carries every earlier test. The targeted mutants of the held
-# flag run its cases with the bench's bound checks, which the sign-off bench leaves out. Release
-# 2.0's flow runs through detailed placement with the islands and the reset trees, as release 2.1
-# changes only metal.
+# Release 2.2's bench at both rates carries every earlier test. The targeted mutants of the held
+# flag run its cases with the bench's bound checks, which the sign-off bench leaves out. The STATUS
+# test after hresetn alone runs on a copy without the mend, where it must fail. Release 2.0's flow
+# runs through detailed placement with the islands and the reset trees, as releases 2.1 and 2.2
+# change only metal.
 CI_LOGS = build/ci
-CI_SOURCES = rev2-src eco4-src
-CI_BENCH_LANE = eco4-bench
-CI_CHECK_LANE = model-test cases-check grade-design-check grade-design-check-bad xcheck-bad xcheck-eco4 eco4-held-mutants rev2-ci eco4-bench-133
+CI_SOURCES = rev2-src eco4-src eco5-src
+CI_BENCH_LANE = eco5-bench
+CI_CHECK_LANE = model-test cases-check grade-design-check grade-design-check-bad xcheck-bad xcheck-eco5 eco4-held-mutants rev2-ci eco5-bench-133
+CI_STATUS_LANE = eco5-status-before
 
-# Two lanes run side by side, 12 threads in all, which leaves 3 of the machine's 15 cores free.
+# Three lanes run side by side, 14 threads in all, which leaves 1 of the machine's 15 cores free.
 # The sign-off command builds the bench three times for the bench, coverage and mutants, each
 # build mostly one compiler process of 10 to 17 minutes, and at -j 9 it runs the three at once.
-# The other lane takes the remaining 3 threads, with the 133 MHz bench last.
+# The second lane takes 3 threads, with the 133 MHz bench last, and the third builds the bench
+# once more, without the mend, on 2.
 CI_BENCH_SETTINGS = SIGNOFF_JOBS=9
 CI_CHECK_SETTINGS = SIGNOFF_JOBS=3 SYNTH_THREADS=3 PNR_THREADS=3 EQUIV_THREADS=3
+CI_STATUS_SETTINGS = SIGNOFF_JOBS=2 TB_THREADS=2
 
 # $(call ci_step,name,settings): the step in a make of its own, with its exit status and time
 # written beside its log. The sources are made once beforehand, so that no step remakes them
@@ -90,7 +100,7 @@ ci_step = start=$$(date +%s); \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); echo "$$status $$seconds" > $(CI_LOGS)/$(1).status; \
 	echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$seconds s"
 
-.PHONY: ci-lane-bench ci-lane-checks
+.PHONY: ci-lane-bench ci-lane-checks ci-lane-status
 
 # Every step runs, whatever failed before it. A step without a status did not run, and fails.
 ci:
@@ -98,9 +108,9 @@ ci:
 	@start=$$(date +%s); $(MAKE) --no-print-directory $(CI_SOURCES) > $(CI_LOGS)/sources.log 2>&1 || \
 		{ tail -n 20 $(CI_LOGS)/sources.log; echo "ci: FAILED, the sources could not be made"; exit 1; }; \
 	echo "ci: sources made in $$(( $$(date +%s) - start )) s"
-	@$(MAKE) --no-print-directory -j 2 ci-lane-bench ci-lane-checks || echo "ci: a lane ended early"
+	@$(MAKE) --no-print-directory -j 3 ci-lane-bench ci-lane-checks ci-lane-status || echo "ci: a lane ended early"
 	@failed=""; \
-	for step in $(CI_BENCH_LANE) $(CI_CHECK_LANE); do \
+	for step in $(CI_BENCH_LANE) $(CI_CHECK_LANE) $(CI_STATUS_LANE); do \
 		read status seconds 2> /dev/null < $(CI_LOGS)/$$step.status || status=none; \
 		if [ "$$status" = 0 ]; then printf 'ci: %-24s passed in %s s\n' $$step $$seconds; \
 		elif [ "$$status" = none ]; then printf 'ci: %-24s did not run\n' $$step; failed="$$failed $$step"; \
@@ -116,6 +126,9 @@ ci-lane-bench:
 
 ci-lane-checks:
 	@$(foreach step,$(CI_CHECK_LANE),$(call ci_step,$(step),$(CI_CHECK_SETTINGS));)
+
+ci-lane-status:
+	@$(foreach step,$(CI_STATUS_LANE),$(call ci_step,$(step),$(CI_STATUS_SETTINGS));)
 
 # Reference model and generated cases
 model-test:
@@ -138,6 +151,7 @@ grade-design-check:
 	python3 signoff/grade_design.py --design eco/design_eco3.json --period 7.5 --out eco/design_eco3_133.json --check
 	python3 signoff/grade_design.py --design rev2/design.json --period 7.5 --out rev2/design_133.json --check
 	python3 signoff/grade_design.py --design eco/design_eco4.json --period 7.5 --out eco/design_eco4_133.json --check
+	python3 signoff/grade_design.py --design eco/design_eco5.json --period 7.5 --out eco/design_eco5_133.json --check
 
 grade-design-check-bad:
 	@if python3 signoff/grade_design.py --period 7.4 --out signoff/design_133.json --check; then \
@@ -183,12 +197,21 @@ handoff: gds views
 	@cat $(HANDOFF)/MANIFEST.txt
 
 # Whole sign-off from a clean checkout: layout to GDS and views, the command on what is handed
-# off, and the own checks. Every step runs, and the target fails if any of them did.
-signoff: eco3 rev2-handoff eco4-handoff
+# off, and the own checks. Every step runs, and the target fails if any of them did. Release 2.2
+# starts from release 2.1's layout, which starts from release 2.0's; releases 1.1 to 1.4 are not
+# needed for it.
+signoff: rev2-handoff eco4-handoff eco5-handoff
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) eco4-own-checks || status=1; \
+	$(MAKE) eco5-own-checks || status=1; \
 	echo "signoff: verdicts in $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)/report.json)"; exit $$status
+
+# Release 2.1 as it was signed off, but for its build order: release 2.0's layout comes first
+signoff-2.1: rev2-handoff eco4-handoff
+	@status=0; \
+	$(MAKE) signoff-run SIGNOFF_GRADES="$(SIGNOFF_GRADES_21)" || status=1; \
+	$(MAKE) eco4-own-checks || status=1; \
+	echo "signoff-2.1: verdicts in $(foreach grade,$(SIGNOFF_GRADES_21),build/signoff/$(grade)/report.json)"; exit $$status
 
 # Release 2.0 as it was signed off
 signoff-2.0: eco3 rev2-handoff
