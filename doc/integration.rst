@@ -357,8 +357,8 @@ reset          minimum low time                     release
                120 ns at 133 MHz) and 4 ``hclk``    synchronizer
                cycles, whichever is longer, with
                both clocks running
-``hresetn``    8 ``hclk`` cycles (121 ns)           on an ``hclk`` edge, within the
-                                                    6.0 ns input budget
+``hresetn``    8 ``hclk`` cycles (121 ns), with     on an ``hclk`` edge, within the
+               ``hclk`` running                     6.0 ns input budget
 =============  ===================================  ====================================
 
 At power-up both clocks must run while both resets are held low for their
@@ -375,7 +375,11 @@ because the ports carry no burst tag and no frame marker. A frame store that
 still answers an old request after ``rst_n``, or a renderer that goes on in
 mid-frame, would shift every later frame. ``hresetn`` alone returns the
 registers to their defaults and leaves the core running the frames it was
-given. ``rst_n`` alone stops the core and keeps the registers.
+given. ``rst_n`` alone stops the core and keeps the registers. The
+synchronizers that carry the core's state to ``STATUS`` and the acknowledge
+follow the core while ``hresetn`` is low, so ``hclk`` must run through every
+``hresetn``, not only at power-up; from release 2.2 ``STATUS`` then shows
+the core from the first read after the release.
 
 Scan
 ====
@@ -971,6 +975,67 @@ release 2.1, ``build/eco4/flow/reports/islands.json``, marks each used cell
 with its pins' nets.
 
 
+Release 2.2: STATUS after hresetn alone
+=======================================
+
+Release 2.2 is a metal-only change on release 2.1. The base layers, outline,
+pins, pin order, clock trees and port budgets are release 2.1's (and so
+release 2.0's), and sign-off's ``[frozen]`` table checks them against release
+2.1's layout, cell for cell and fill included. The views name commit
+``964796d`` and run 031.
+
+What changes for the chip:
+
+* After ``hresetn`` alone, ``STATUS`` shows ``CORE_RESET``, ``BUSY`` and
+  ``WEIGHTS_VALID`` as the core has them from the first read after the
+  release. Releases up to 2.1 returned 0x00000001 in the reads that ended on
+  the first two ``hclk`` edges after it, while the core ran on. Software that
+  waited two reads after ``hresetn`` sees no difference; software that read
+  at once no longer sees a reset core that is not there.
+* ``hclk`` must run while ``hresetn`` is low (Resets), as the acknowledge's
+  synchronizer already needed.
+* ``ID`` reads 0x46422002: base-layer revision 0x20, metal revision 0x02.
+* Nine masks are made again: Metal1 to Metal5 and Via1 to Via4. No layer
+  below Metal1, no cell and no placement differs (``make eco5-masks``).
+* The scan chains keep release 2.1's order and lengths (``make
+  eco5-chains``): no scan pin moves. The six synchronizer flops keep their
+  places on the chains; their ``RESET_B`` is now constant, so the chip's
+  scan patterns must come from release 2.2's netlist.
+* No spare cell is newly used. The ``or2`` that release 2.1 took from
+  ``spare_i23`` for ``ID`` bit 0 now serves bit 1.
+
+The six flops, two for each synchronizer, left the ``hresetn`` tree leaves
+``reset_ahb_l1_40_out``, ``_41_out`` and ``_57_out`` (8 loads each, now 6)
+and joined three nets of the constant-one tree that gives ``RESET_B`` to every
+flop without a reset (``net1003``, with the acknowledge synchronizer, and
+``net1061`` and ``net1067``, with holding registers; 7, 7 and 3 loads).
+``make eco5-reset-tree`` checks the ``hresetn`` tree on the final layout: 467
+functional flops and 10 spare flops on it, at most 8 loads a net, 3 levels.
+
+The timing models keep their arcs. At slow with ``clk`` at 8.333 ns, at the
+first point of each table (``checks/liberty_diff.py``):
+
+======================================  ===========  ===========
+arc                                     release 2.1  release 2.2
+======================================  ===========  ===========
+``hwdata[1]`` setup to ``hclk``         3.147 ns     3.555 ns
+``hwdata[0]`` setup to ``hclk``         3.308 ns     3.110 ns
+``haddr[4]`` setup to ``hclk``          3.891 ns     3.944 ns
+``hclk`` minimum period                 8.333 ns     8.338 ns
+======================================  ===========  ===========
+
+A read of ``STATUS`` or ``ID`` right after a write of ``STATUS`` passes the
+``or2`` on bit 1 now and no longer on bit 0, and the read decode drives one
+gate farther away. Of the 943 tables, 215 move by 1 ps or more, 16 of them
+by 10 ps or more: 214 arcs of ports against ``hclk``, and ``hclk``'s own
+tree path by 2 ps, through the coupling of the new wires, since the tree's
+wires are unchanged. Every arc stays within the port
+budgets that sign-off checks. No ``clk`` arc moves, so the 133 MHz models
+differ from release 2.1's in the same ``hclk`` arcs alone. The ``hclk``
+minimum period of the model, 8.338 ns, is well inside the fabric's 15.15 ns.
+
+
+
 Measured figures
 ================
 
@@ -997,6 +1062,16 @@ least EM margin, clock nets                    2.19, gated clock branch    1.97,
 Known weaknesses
 ================
 
+* A set that the core takes at the very edge where ``rst_n`` falls can be
+  taken again after the core's reset, because the acknowledge pulse is too
+  short for the ``hclk`` side to see (design review DR-43, open). After an
+  ``rst_n`` alone, software should read ``COPY_PENDING`` and commit the set
+  again only if it is 0.
+* From release 2.2 ``STATUS`` shows the core from the first read after
+  ``hresetn`` only if ``hclk`` runs through the reset (Resets). After
+  ``hresetn`` alone ``OUTPUT_HELD`` still reads 0 in the first two reads
+  while its flag is 1, as specified, so for those two reads the word mixes
+  the core's levels with a cleared flag.
 * At 133 MHz the SRAM reads pass only because each SRAM is clocked about
   0.3 ns ahead of its capture registers (+0.180 ns, run 017). A chip that
   rebuilds or retimes the block's clock tree must keep that lead.
