@@ -9,6 +9,61 @@ rebuilds its layout and signs it off. Below, each release is described as it
 was built, with the runs that signed it off. Run numbers refer to the records
 in ``runs/``, whose table is ``runs/runs.csv``.
 
+Release 2.2
+===========
+
+Release 2.2 is the commit whose message begins "Release 2.2: STATUS after
+hresetn alone". It is metal-only ECO 5 of release 2.1: the synchronizers of
+``CORE_RESET``, ``BUSY`` and ``WEIGHTS_VALID`` no longer take ``hresetn``,
+so that ``STATUS`` shows the running core from the first read after
+``hresetn`` alone instead of 0x00000001 in the first two (design review
+DR-38), and ``ID`` reads 0x46422002 (metal revision 0x02). The six flops'
+``RESET_B`` pins move from three ``hresetn`` tree leaves to three nets of the
+constant-one tree, and the ``or2`` spare that release 2.1 used for ``ID`` bit
+0 serves bit 1. No cell is added, removed, moved or resized and no spare is
+newly used. The RTL, model and testbench changes are patches in ``eco/``
+applied after release 2.1's.
+
+``make eco5`` derives the patch before any layout (``eco/status_patch.py``):
+the points that differ from the equivalence job's report, the constant-one
+nets by function, the ``or2``'s new pins, the targets. It proves the patched
+netlist equal to the new RTL, moves ten pins and removes one net on a copy of
+release 2.1's database, routes the nine named nets with release 2.1's routing
+script, every other net held, and reads the layout back (*Design
+specification*, Release 2.2, and run 030). The release has its own sign-off
+configurations at both rates (``signoff/fusion_blender_eco5.toml`` and
+``_eco5_133.toml``), with a ``[frozen]`` table keeping ``base_layers``, pins,
+pin order, outline and clock tree against release 2.1's layout and
+``nets_rerouted`` at most 10. ``make signoff-2.1`` keeps release 2.1's two
+configurations, and ``make signoff`` no longer builds releases 1.1 to 1.4,
+which release 2.2 does not need.
+
+``make signoff`` from a clean clone of commit ``964796d``, beside the folder
+that holds the specification's lock, built release 2.0, ECO 4 and ECO 5, gave
+SIGNOFF PASS in both of release 2.2's configurations with the lock check
+passed, and passed every own check on its layout in 3 hours 27 minutes 39 seconds (run 031). All
+three layouts are byte for byte those of the working copy, and releases 2.0
+and 2.1 equal runs 027 and 029. The mask comparison lists the same 9 masks
+as release 2.1. Against release 2.1 the AHB read data path at slow falls by
+7 ps to +3.418 ns, hold at slow by 3 ps, and ``hclk``'s latest arrival rises
+by 2 ps, through the coupling of the new wires; the timing models' setup of
+``hwdata[1]`` rises by 0.41 ns, since bit 1's next state now passes the
+``or2``. Setup, hold at fast, recovery, removal, IR drop and the EM margins
+are unchanged (run 031 gives each).
+
+The bench's ``resets`` test gained the case of DR-38: three frames, ``hresetn``
+alone in the second, four ``STATUS`` reads from the first ``hclk`` edge after
+the release, each expected to be 0x00000022. ``make eco5-status-before`` runs
+it on a copy with every patch of the release but the mend and passes only if
+the test fails there at the first read. Three existing checks no longer mask
+``CORE_RESET`` after ``hresetn``, and the held flag's reads after
+``hresetn`` now compare the whole word. CI runs release 2.2's bench at both
+rates and the test before the mend in a third lane.
+
+Release 1.3's four open items stay open for releases 1.3 and 1.4. Releases
+2.0 to 2.2 have none in ``signoff/pending``; DR-43, an older fault of the
+handshake around ``rst_n``, is open as a known weakness.
+
 Release 2.1
 ===========
 
@@ -331,6 +386,24 @@ run    commit       record
 Test and sign-off targets
 =========================
 
+In release 2.2, ``make test`` runs, in three lanes side by side, release
+2.2's bench with coverage and mutants through the sign-off command, then the
+model's tests, the cases and grade design files, the four-state runs, the
+targeted mutants of the held flag, release 2.0's flow through placement with
+its checks and proof, and the bench at 7.5 ns; and ``make eco5-status-before``,
+which builds the bench on a copy without the mend and passes only if the new
+``STATUS`` case fails there at its first read. ``make signoff`` builds
+releases 2.0, 2.1 and 2.2 with their views, signs release 2.2 off at both
+rates and runs ``make eco5-own-checks``: the test before the mend, the
+gate-level register, reset and flag tests on the routed netlist, the
+``hresetn`` tree, the island list, the wiring against release 2.1, the scan
+chains' order, the masks, the model, and release 2.1's checks that apply to a
+metal-only change (scan flush, clock tree, top metal, floorplan and layers,
+sky130 proof and frames, four-state run, ring bench, the layout's proof,
+hand-off views, EM). ``make eco5-own-checks-bad`` shows each new check
+failing on a spoiled input. The paragraphs below describe the targets as
+release 1.4 had them.
+
 ``make test`` is the test command, and CI runs it. It runs the model's
 tests, and checks that the committed test cases are what the model writes
 today and that the 133 MHz grade's design files are ``design.json`` and
@@ -477,9 +550,13 @@ folder            content
 ``checks/``       the project's own sign-off scripts
 ``eco/``          functional ECO 1: RTL and testbench patches, the ECO's
                   layout scripts, its design files and make rules; ECO 2: the
-                  survey, the island plan, the spare-cell and tap-trial scripts
-``signoff/``      sign-off configurations of both grades for releases 1.1, 1.2
-                  and 1.3 and for the tap trial, the parts they share, the
+                  survey, the island plan, the spare-cell and tap-trial
+                  scripts; ECO 3 to ECO 5 (releases 1.4, 2.1, 2.2): patches,
+                  patch derivation, layout scripts, benches and checks
+``rev2/``         release 2.0's new base layers: island plan, reset trees,
+                  the stages that differ from release 1.1's flow
+``signoff/``      sign-off configurations of both grades for releases 1.1 to
+                  2.2 and for the tap trial, the parts they share, the
                   specification's limits, the grade's design file and the
                   pending list
 ``runs/``         run records and the table of runs

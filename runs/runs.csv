@@ -26,3 +26,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027-release-2.0,signoff,0.173,0.00,0.0595,0,0,2455588
 028-eco4,eco4 own timing 7.5 ns,0.189,0.00,0.088,0,0,2455588
 029-release-2.1,signoff,0.173,0.00,0.0592,0,0,2455588
+030-eco5,eco5 own timing 7.5 ns,0.19,0.00,0.09,0,0,2455588
+031-release-2.2,signoff,0.173,0.00,0.0592,0,0,2455588

@@ -139,6 +139,34 @@ fusion_blender_eco4_133,setup_slack_ns,0.17329
 fusion_blender_eco4_133,synth_cells,44339
 fusion_blender_eco4_133,timed_endpoints,34561
 fusion_blender_eco4_133,wire_length_um,2.85418e+06
+fusion_blender_eco5,bench_cycles_per_kpixel,1353
+fusion_blender_eco5,cell_area_um2,952373
+fusion_blender_eco5,core_area_um2,4.38368e+06
+fusion_blender_eco5,die_area_um2,4.61435e+06
+fusion_blender_eco5,excepted_endpoints,4020
+fusion_blender_eco5,exceptions,16
+fusion_blender_eco5,hold_slack_ns,0.059216
+fusion_blender_eco5,max_delays_ns,48.333
+fusion_blender_eco5,period_ns,8.333
+fusion_blender_eco5,power_mw,65.742
+fusion_blender_eco5,setup_slack_ns,1.00629
+fusion_blender_eco5,synth_cells,44463
+fusion_blender_eco5,timed_endpoints,34549
+fusion_blender_eco5,wire_length_um,2.85427e+06
+fusion_blender_eco5_133,bench_cycles_per_kpixel,1353
+fusion_blender_eco5_133,cell_area_um2,952373
+fusion_blender_eco5_133,core_area_um2,4.38368e+06
+fusion_blender_eco5_133,die_area_um2,4.61435e+06
+fusion_blender_eco5_133,excepted_endpoints,4020
+fusion_blender_eco5_133,exceptions,16
+fusion_blender_eco5_133,hold_slack_ns,0.059216
+fusion_blender_eco5_133,max_delays_ns,47.5
+fusion_blender_eco5_133,period_ns,7.5
+fusion_blender_eco5_133,power_mw,72.9972
+fusion_blender_eco5_133,setup_slack_ns,0.17329
+fusion_blender_eco5_133,synth_cells,44463
+fusion_blender_eco5_133,timed_endpoints,34549
+fusion_blender_eco5_133,wire_length_um,2.85427e+06
 fusion_blender_rev2,bench_cycles_per_kpixel,1353
 fusion_blender_rev2,cell_area_um2,952373
 fusion_blender_rev2,core_area_um2,4.38368e+06
