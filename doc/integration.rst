@@ -365,9 +365,9 @@ At power-up both clocks must run while both resets are held low for their
 minimum times. The two resets act independently and may be released in
 either order. The block takes an AHB transfer in the first ``hclk`` cycle after
 ``hresetn`` rises, because ``hresetn`` drives the slave directly and its
-recovery and removal are timed. ``sv_ready`` and ``fetch_rsp_ready`` stay low
-for two ``clk`` edges after ``rst_n`` rises, and a register set that is
-waiting is taken on the fifth ``clk`` edge at the earliest.
+recovery and removal are timed. ``sv_ready`` and ``fetch_rsp_ready`` are low
+at the first three ``clk`` edges after ``rst_n`` rises, and a register set
+that is waiting is taken on the fifth ``clk`` edge at the earliest.
 
 ``rst_n`` is the reset of the whole core-clock neighbourhood. The frame-store
 controller, the renderer and the symbology mixer must be reset with it,

@@ -62,13 +62,17 @@ Frame store
 Each request asks for eight 64-bit beats from ``fetch_req_addr`` upwards. The
 frame store answers requests in order, beat by beat, with any latency and any
 pauses. The block has at most four requests outstanding and always has room
-for their beats, so ``fetch_rsp_ready`` is high whenever the core is out of
-reset. Beat ``n`` of a response carries the pixels at byte addresses
+for their beats, so ``fetch_rsp_ready`` is high from the fourth ``clk`` edge
+after ``rst_n`` rises (the fifth if the reset synchronizer takes the release
+an edge late). Beat ``n`` of a response carries the pixels at byte addresses
 ``A + 8n``, ``A + 8n + 2``, ``A + 8n + 4`` and ``A + 8n + 6`` in bits 15:0,
 31:16, 47:32 and 63:48. The block reads only bits 13:0 of each pixel.
 
-The block may request bytes past the end of a source row or of the frame,
-within the last burst that overlaps the row. Such bytes are read and not used.
+The block may request bytes outside a source row, within the bursts that
+overlap it: up to 28 pixels (56 bytes) before column 0, so below ``SRC_BASE``
+in row 0, and up to 31 pixels (62 bytes) past column ``SW - 1``. Such bytes
+are read and not used. Requests address only rows 0 to ``SH - 1``, and only
+bursts that overlap columns 0 to ``SW - 1``.
 
 SV input and fused output
 -------------------------
@@ -78,9 +82,10 @@ pixel in processing order (design specification, Frame geometry). The fused outp
 gives one 16-bit pixel for each owned pixel in the same order. ``sv_ready`` and
 ``out_valid`` fall when the delay FIFO, the ring or the sink holds the
 pipeline. A sink that holds ``out_ready`` low for any time only delays the
-frame. Between frames, and while no frame has been started, the block may
-take up to two SV pixels into its input registers. They are the first pixels
-of the next frame, so the renderer may run ahead of the commit. The results do not depend on the timing at any port.
+frame. Once it has taken the running frame's last SV pixel, and while no
+frame has been started, the block may take up to two SV pixels of the next
+frame into its input registers, so the renderer may run ahead of the commit.
+The results do not depend on the timing at any port.
 
 Resources shared in the core
 ============================
@@ -212,6 +217,9 @@ Status
 ``CORE_RESET`` is 1 while the core is in reset. ``BUSY`` is 1 from a commit's
 copy until the core has run the set's frames, and while the core runs frames.
 ``COPY_PENDING`` is 1 from a copy until the core's acknowledge is seen.
+The handshake closes at most four ``hclk`` cycles after ``COPY_PENDING``
+falls. ``BUSY`` stays 1 until then, and a commit in that time is refused with
+``COMMIT_LOST``.
 ``WEIGHTS_VALID`` shows the core's weights-valid flag. The core-side bits pass
 through two-flop synchronizers, so they lag the core by up to three ``hclk``
 cycles.
@@ -309,7 +317,8 @@ address phase, so a read right after the clearing write returns 0.
 A frame is legal when ``W`` and ``H`` are multiples of 16, ``16 <= W <= 1280``,
 ``16 <= H <= 1024``, ``1 <= SW`` and ``1 <= SH``. A commit of an illegal frame
 sets ``SIZE_ERROR`` and starts nothing. A commit while ``COPY_PENDING`` is set
-or the handshake has not closed sets ``COMMIT_LOST`` and is otherwise ignored.
+or the handshake has not closed sets only ``COMMIT_LOST``, whatever the frame
+size, and is otherwise ignored.
 
 From release 1.2, every ERROR response sets ``BUS_ERROR``, for hosts that mask
 bus faults. It is set at the end of the erroneous address phase, so a read of
@@ -328,7 +337,12 @@ AHB write to a live register during a copy     the write reaches the live regist
 commit while a frame runs                      the set is copied at once and taken by the core when
                                                the running frame is done. It replaces the frames left
                                                of the old set. ``COPY_PENDING`` stays set until then.
-commit while ``COPY_PENDING``                  refused, ``COMMIT_LOST`` set
+                                               A request that reaches the core's synchronizer by the
+                                               ``clk`` edge that accepts the frame's last pixel is
+                                               taken at that frame's end. A later one waits for the
+                                               end of the old set's next frame, if it has one.
+commit while ``COPY_PENDING``                  refused: sets only ``COMMIT_LOST``, whatever the frame
+                                               size
 commit of an oversized frame                   refused, ``SIZE_ERROR`` set, no frame started
 write and commit in consecutive transfers      the commit copies the value just written
 erroneous transfer in the second cycle of an   taken, and its own response follows at once.
@@ -371,8 +385,8 @@ first transfer after ``hresetn`` rises         taken normally, also after a rese
                                                response
 first transfer after ``rst_n`` rises           AHB is unaffected. The core takes a pending set on the
                                                fifth ``clk`` edge after the release at the earliest.
-SV pixel or response beat in the first cycle   not taken: ``sv_ready`` and ``fetch_rsp_ready`` stay low
-after ``rst_n`` rises                          until the core's synchronized reset ends, two edges later
+SV pixel or response beat in the first cycle   not taken: ``sv_ready`` and ``fetch_rsp_ready`` are low
+after ``rst_n`` rises                          at the first three ``clk`` edges after ``rst_n`` rises
 =============================================  ==========================================================
 
 The rows on ERROR responses and ``BUS_ERROR`` hold from release 1.2, those

@@ -65,11 +65,14 @@ each processed row it loads them for ``u = 16*pb0`` (computed by
 ``H6``. The add and the restart multiplexer form a one-cycle loop. Because all
 arithmetic is modulo 2^32, stepping gives exactly the products above.
 
+The host's map must be, at every output pixel, a rotation of at most 3 degrees
+with scales of 0.9 to 1.1 along the output rows and columns and no shear. For
+any other map the output is not specified, but the frame completes.
+
 Divide
 ------
 
-``warp_divide`` forms the source position with 8 fraction bits. All shifts
-are arithmetic (floor)::
+``warp_divide`` forms the source position with 8 fraction bits::
 
     wc  = clamp(w', 2^29, 2^31 - 1)              w between 0.5 and 2
     if wc >= 2^30:  m = wc,      e = 0
@@ -143,8 +146,7 @@ written as one word into each of the two banks of the row's parity.
 
 Taps that fall outside the source frame are never read from the ring. A tap
 inside the frame must lie within its slot's 224 pixels. This holds for the
-specified geometry (rotation within 3 degrees, scale 0.9 to 1.1, 10 blocks) and
-the testbench asserts it.
+maps that *Homography* admits, at up to 10 blocks, and the testbench asserts it.
 
 Issue and the eight-cycle window
 --------------------------------
@@ -197,7 +199,8 @@ Number formats
 ==============
 
 Every datapath value and its format. ``Qm.n`` is two's complement with ``n``
-fraction bits unless it is marked unsigned.
+fraction bits unless it is marked unsigned. Every ``>>`` in this document is
+an arithmetic shift (floor).
 
 =====================================  =========================  ============
 value                                  format                     bits
@@ -376,8 +379,10 @@ holding set into its shadow registers, at a frame boundary, on the synchronized
 request, and raises the acknowledge. The request falls when the synchronized
 acknowledge is seen, which clears copy-pending, and the acknowledge falls when
 the core sees the request low. ``hresetn`` clears copy-pending and the request,
-so a copy cut short by a reset is never offered to the core (finding DR-13). A commit while a copy is pending or the handshake is still closing is
-refused and sets ``STATUS.COMMIT_LOST``. A commit with an illegal size sets
+so a copy cut short by a reset is never offered to the core (finding DR-13).
+A commit while a copy is pending or the handshake is still closing is refused
+and sets only ``STATUS.COMMIT_LOST``, whatever the frame size (*Fusion blender
+ports*, Status). Otherwise a commit with an illegal size sets
 ``STATUS.SIZE_ERROR`` and starts nothing.
 
 Resets
