@@ -1,6 +1,11 @@
 # fusion_blender: what both speed grades share, the layout's files, macros, scan, crossings,
 # allowed inputs and power. fusion_blender.toml (120 MHz) and fusion_blender_133.toml include it.
 
+# Every sign-off time-out doubled. The bench's simulator build, one large C++ file, took about
+# 1,190 s in CI on an idle machine (bench steps of 1,197 s and 1,206 s with the runs) against its
+# time-out of 1,200 s, and timed out when a second CI run shared the machine.
+patience = 2
+
 # The filled layout after the ECO stage, which the GDS and the hand-off views come from too.
 # Each configuration names its layout's build folder as flow_build.
 [files]
