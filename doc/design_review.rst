@@ -526,16 +526,20 @@ A row whose test does not exist yet says so.
      - A requirement on the chip; the bench always runs ``hclk``.
    * - DR-43
      - Older than release 2.2. The core takes a set at a ``clk`` edge and
-       ``rst_n`` falls 1 to 4 ns later: the acknowledge pulse is shorter
-       than an ``hclk`` period and is usually not seen, so the request stays
+       ``rst_n`` falls less than an ``hclk`` period later: the acknowledge
+       pulse can end before an ``hclk`` edge takes it, so the request stays
        pending and the core takes the same set again after its reset. The
-       plan says that such a set is cleared and the host commits again; a
-       host that does so gets ``COMMIT_LOST``, or more frames than it asked
-       for once the handshake has closed.
+       specification said that a set taken before the reset is cleared and
+       the host commits again; a host that did so got ``COMMIT_LOST``, or
+       the set's frames twice once the handshake had closed.
      - medium
-     - None in release 2.2, whose change is limited to the ``STATUS``
-       synchronizers and ``ID``. Listed as a known weakness: the host should
-       read ``COPY_PENDING`` after ``rst_n`` and commit again only if it is
-       0.
-     - Open. The bench's sweep of ``rst_n`` across a commit accepts either
-       outcome, so it does not catch the case.
+     - The specification states the outcome by ``COPY_PENDING``, which the
+       host can read (*Fusion blender ports*, Requests that meet; design
+       specification, Resets). The design is unchanged: the request falls
+       with ``COPY_PENDING`` at the third ``hclk`` edge after the
+       acknowledge's first stage takes it, at most two ``hclk`` cycles after
+       ``rst_n`` falls (three if a synchronizer resolves late), long before
+       the core leaves a reset of minimum length.
+     - Text only. The bench's sweep of ``rst_n`` across a commit accepts
+       either outcome and does not read ``COPY_PENDING``, so no bench case
+       checks the rule.

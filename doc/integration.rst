@@ -375,7 +375,10 @@ because the ports carry no burst tag and no frame marker. A frame store that
 still answers an old request after ``rst_n``, or a renderer that goes on in
 mid-frame, would shift every later frame. ``hresetn`` alone returns the
 registers to their defaults and leaves the core running the frames it was
-given. ``rst_n`` alone stops the core and keeps the registers. The
+given. ``rst_n`` alone stops the core and keeps the registers. Whether the
+core takes a committed set after its reset or the set must be committed
+again, ``COPY_PENDING`` shows during the reset (*Fusion blender ports*,
+Requests that meet). The
 synchronizers that carry the core's state to ``STATUS`` and the acknowledge
 follow the core while ``hresetn`` is low, so ``hclk`` must run through every
 ``hresetn``, not only at power-up; from release 2.2 ``STATUS`` then shows
@@ -1062,11 +1065,6 @@ least EM margin, clock nets                    2.19, gated clock branch    1.97,
 Known weaknesses
 ================
 
-* A set that the core takes at the very edge where ``rst_n`` falls can be
-  taken again after the core's reset, because the acknowledge pulse is too
-  short for the ``hclk`` side to see (design review DR-43, open). After an
-  ``rst_n`` alone, software should read ``COPY_PENDING`` and commit the set
-  again only if it is 0.
 * From release 2.2 ``STATUS`` shows the core from the first read after
   ``hresetn`` only if ``hclk`` runs through the reset (Resets). After
   ``hresetn`` alone ``OUTPUT_HELD`` still reads 0 in the first two reads

@@ -377,10 +377,14 @@ W1C of ``OUTPUT_HELD`` after the take that     ``OUTPUT_HELD`` is cleared, and a
 cleared ``held`` (from release 2.1)            address phase returns bit 7 as 0
 take of a set and a held pixel (from release   never meet: a set is taken only between frames, when
 2.1)                                           ``out_valid`` is 0
-``rst_n`` before the core has taken the set    the request stays pending and the core takes the whole
-                                               set after its reset ends
-``rst_n`` after the core has taken the set     the set is cleared with the shadow registers, as after
-                                               any ``rst_n``, and the host commits again
+``rst_n`` with a set pending or being taken    ``COPY_PENDING``, read while ``rst_n`` is low and once it
+                                               has been low for four ``hclk`` cycles, gives the outcome.
+                                               If it is 1, the core takes the whole set after its reset
+                                               ends, also a set that it took just before ``rst_n``
+                                               fell. If it is 0, the set was cleared with the shadow
+                                               registers, as after any ``rst_n``, and the host commits
+                                               again once ``BUSY`` reads 0. A set committed later in
+                                               the reset is taken after it ends
 first transfer after ``hresetn`` rises         taken normally, also after a reset that ended an ERROR
                                                response
 first transfer after ``rst_n`` rises           AHB is unaffected. The core takes a pending set on the

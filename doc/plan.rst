@@ -398,9 +398,10 @@ reset            effect
 ===============  ============================================================
 ``rst_n`` alone  The core drops its frame and idles. Its shadow set, frame
                  count and weights-valid flag clear. The register file keeps
-                 its values and shows ``STATUS.CORE_RESET``. A request that is
-                 pending and not yet taken is taken after the
-                 release. A set taken just before the reset is
+                 its values and shows ``STATUS.CORE_RESET``. A set that
+                 ``COPY_PENDING`` still shows once ``rst_n`` has been low
+                 for four ``hclk`` cycles, or that is committed later in
+                 the reset, is taken after the release. Any other set is
                  cleared with the shadow registers.
 ``hresetn``      The registers return to their defaults, copy-pending and the
 alone            request clear. The core finishes the frames of its shadow set.

@@ -61,8 +61,9 @@ the test fails there at the first read. Three existing checks no longer mask
 rates and the test before the mend in a third lane.
 
 Release 1.3's four open items stay open for releases 1.3 and 1.4. Releases
-2.0 to 2.2 have none in ``signoff/pending``; DR-43, an older fault of the
-handshake around ``rst_n``, is open as a known weakness.
+2.0 to 2.2 have none in ``signoff/pending``. DR-43, on a set taken just
+before ``rst_n`` falls, is settled in the specification's text: the design
+is unchanged, and no bench case checks the rule.
 
 Release 2.1
 ===========
