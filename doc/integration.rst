@@ -506,15 +506,18 @@ later (1.011 ns) and its skew 4 ps larger (0.088 ns). The ``clk`` tree, the
 IR drop and the electromigration margins are unchanged, and so are the mean
 arrivals that the chip's roots balance to, to the 10 ps given above.
 
-===========================================  ======================  ======================
-figure (run 018)                             120 MHz                 133 MHz
-===========================================  ======================  ======================
-setup slack, functional, slow                +1.013 ns               +0.180 ns
-hold slack, functional, fast                 +0.061 ns               +0.061 ns
-``hreadyout``, ``hresp`` clock to output,    1.47 ns, 1.38 ns        the same
-slow
-flip-flops in scan chain 7                   884                     884
-===========================================  ======================  ======================
++-------------------------------------------+------------------+-----------+
+| figure (run 018)                          | 120 MHz          | 133 MHz   |
++===========================================+==================+===========+
+| setup slack, functional, slow             | +1.013 ns        | +0.180 ns |
++-------------------------------------------+------------------+-----------+
+| hold slack, functional, fast              | +0.061 ns        | +0.061 ns |
++-------------------------------------------+------------------+-----------+
+| ``hreadyout``, ``hresp`` clock to output, | 1.47 ns, 1.38 ns | the same  |
+| slow                                      |                  |           |
++-------------------------------------------+------------------+-----------+
+| flip-flops in scan chain 7                | 884              | 884       |
++-------------------------------------------+------------------+-----------+
 
 Each release can be rebuilt from its commit. Release 1.1 is commit
 ``6a9a14f``, and ``git checkout 6a9a14f && make signoff`` rebuilds its
@@ -815,16 +818,20 @@ within 200 um (192.9 um at most on ``clk`` and 183.2 um on ``hclk``, run
 ``hclk`` kind 33 cells in 5 rows, with 4 each of ``and2``, ``or2`` and
 ``a21oi`` for changes across a 32-bit bus:
 
-============================================  =====  ======
-cells                                         clk    hclk
-============================================  =====  ======
-``sg13g2_sdfrbpq_1``                          2      2
-``nand2_1``, ``nor2_1``, ``inv_2``            2      2
-``and2_1``, ``or2_1``, ``a21oi_1``            1      4
-``o21ai_1``, ``mux2_1``, ``xor2_1``,          1      1
-``xnor2_1``, ``buf_4``, ``buf_2``
-``sg13g2_tielo``                              4      7
-============================================  =====  ======
++--------------------------------------+-----+------+
+| cells                                | clk | hclk |
++======================================+=====+======+
+| ``sg13g2_sdfrbpq_1``                 | 2   | 2    |
++--------------------------------------+-----+------+
+| ``nand2_1``, ``nor2_1``, ``inv_2``   | 2   | 2    |
++--------------------------------------+-----+------+
+| ``and2_1``, ``or2_1``, ``a21oi_1``   | 1   | 4    |
++--------------------------------------+-----+------+
+| ``o21ai_1``, ``mux2_1``, ``xor2_1``, | 1   | 1    |
+| ``xnor2_1``, ``buf_4``, ``buf_2``    |     |      |
++--------------------------------------+-----+------+
+| ``sg13g2_tielo``                     | 4   | 7    |
++--------------------------------------+-----+------+
 
 The island list, ``build/rev2/flow/reports/islands.json``, gives each
 island's box, centre and cells with their places. Cells are named
@@ -948,24 +955,30 @@ between frames can be missed.
 Spares used
 -----------
 
-===============  ===============================================  =====================
-island           cells used                                       for
-===============  ===============================================  =====================
-``spare_i32``    ``flop_0``, ``inv2_0``, ``a21oi``, ``nor2_0``,   the core's flag,
-                 ``buf2``                                         beside ``out_valid``
-``spare_i23``    ``flop_1``, ``nand2_0``, ``and2_0`` to           ``OUTPUT_HELD``, the
-                 ``and2_2``, ``or2_0`` to ``or2_2``, ``nor2_0``   read data and ``ID``
-``spare_i25``    ``flop_1``                                       first stage
-``spare_i24``    ``flop_1``                                       second stage
-``spare_i40``,   ``buf4``                                         repeaters of the
-``spare_i41``,                                                    clear (``take``)
-``spare_i43``,
-``spare_i45``
-``spare_i39``    ``buf4``, ``buf2``                               both chains
-``spare_i31``,   ``buf2``                                         repeaters of the
-``spare_i30``,                                                    crossing
-``spare_i26``
-===============  ===============================================  =====================
++----------------+------------------------------------------------+----------------------+
+| island         | cells used                                     | for                  |
++================+================================================+======================+
+| ``spare_i32``  | ``flop_0``, ``inv2_0``, ``a21oi``, ``nor2_0``, | the core's flag,     |
+|                | ``buf2``                                       | beside ``out_valid`` |
++----------------+------------------------------------------------+----------------------+
+| ``spare_i23``  | ``flop_1``, ``nand2_0``, ``and2_0`` to         | ``OUTPUT_HELD``, the |
+|                | ``and2_2``, ``or2_0`` to ``or2_2``, ``nor2_0`` | read data and ``ID`` |
++----------------+------------------------------------------------+----------------------+
+| ``spare_i25``  | ``flop_1``                                     | first stage          |
++----------------+------------------------------------------------+----------------------+
+| ``spare_i24``  | ``flop_1``                                     | second stage         |
++----------------+------------------------------------------------+----------------------+
+| ``spare_i40``, | ``buf4``                                       | repeaters of the     |
+| ``spare_i41``, |                                                | clear (``take``)     |
+| ``spare_i43``, |                                                |                      |
+| ``spare_i45``  |                                                |                      |
++----------------+------------------------------------------------+----------------------+
+| ``spare_i39``  | ``buf4``, ``buf2``                             | both chains          |
++----------------+------------------------------------------------+----------------------+
+| ``spare_i31``, | ``buf2``                                       | repeaters of the     |
+| ``spare_i30``, |                                                | crossing             |
+| ``spare_i26``  |                                                |                      |
++----------------+------------------------------------------------+----------------------+
 
 The three ``hclk`` spare flops used were the only ones of their islands, so
 7 of the 10 are left. Counting only unused spare flops, 334 of the 884
@@ -1042,25 +1055,38 @@ minimum period of the model, 8.338 ns, is well inside the fabric's 15.15 ns.
 Measured figures
 ================
 
-=============================================  ==========================  ==========================  =====
-figure                                         120 MHz                     133 MHz                     run
-=============================================  ==========================  ==========================  =====
-setup slack, functional, slow                  +1.013 ns                   +0.180 ns                   017
-setup slack, functional, typical               +2.418 ns                   +1.702 ns                   017
-setup slack, functional, fast                  +2.961 ns                   +2.151 ns                   017
-hold slack, functional, fast (slow)            +0.061 ns (+0.211 ns)       the same                    017
-setup / hold slack, scan shift                 +15.84 / +0.061 ns          the same                    017
-utilization, routed                            55.3%                       the same                    017
-DRC and LVS                                    0 markers, LVS clean        the same                    017
-static IR drop, worst rail                     0.118% (1.42 mV)            0.131% (1.57 mV)            017
-Liberty against own timing, largest            9.0 ps slow, 9.6 typical,   the same                    017
-difference                                     8.1 fast
-power, workload, typical (fast)                56.1 mW (71.5 mW)           62.3 mW (79.4 mW)           016
-power, vectorless bound, fast                  251.1 mW, 190.2 mA          278.5 mW, 211.0 mA          016
-largest feed-point current, bound              1.36 mA (``VDD``)           1.51 mA (``VDD``)           016
-least EM margin, supply grid, bound            1.23, Metal1 rail           1.11, Metal1 rail           016
-least EM margin, clock nets                    2.19, gated clock branch    1.97, gated clock branch    016
-=============================================  ==========================  ==========================  =====
++-------------------------------------+---------------------------+--------------------------+-----+
+| figure                              | 120 MHz                   | 133 MHz                  | run |
++=====================================+===========================+==========================+=====+
+| setup slack, functional, slow       | +1.013 ns                 | +0.180 ns                | 017 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| setup slack, functional, typical    | +2.418 ns                 | +1.702 ns                | 017 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| setup slack, functional, fast       | +2.961 ns                 | +2.151 ns                | 017 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| hold slack, functional, fast (slow) | +0.061 ns (+0.211 ns)     | the same                 | 017 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| setup / hold slack, scan shift      | +15.84 / +0.061 ns        | the same                 | 017 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| utilization, routed                 | 55.3%                     | the same                 | 017 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| DRC and LVS                         | 0 markers, LVS clean      | the same                 | 017 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| static IR drop, worst rail          | 0.118% (1.42 mV)          | 0.131% (1.57 mV)         | 017 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| Liberty against own timing, largest | 9.0 ps slow, 9.6 typical, | the same                 | 017 |
+| difference                          | 8.1 fast                  |                          |     |
++-------------------------------------+---------------------------+--------------------------+-----+
+| power, workload, typical (fast)     | 56.1 mW (71.5 mW)         | 62.3 mW (79.4 mW)        | 016 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| power, vectorless bound, fast       | 251.1 mW, 190.2 mA        | 278.5 mW, 211.0 mA       | 016 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| largest feed-point current, bound   | 1.36 mA (``VDD``)         | 1.51 mA (``VDD``)        | 016 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| least EM margin, supply grid, bound | 1.23, Metal1 rail         | 1.11, Metal1 rail        | 016 |
++-------------------------------------+---------------------------+--------------------------+-----+
+| least EM margin, clock nets         | 2.19, gated clock branch  | 1.97, gated clock branch | 016 |
++-------------------------------------+---------------------------+--------------------------+-----+
 
 Known weaknesses
 ================

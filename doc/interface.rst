@@ -90,20 +90,24 @@ The results do not depend on the timing at any port.
 Resources shared in the core
 ============================
 
-==========================================  ==========================================================
-case                                        outcome
-==========================================  ==========================================================
-bank read and ring refill                   never at one address in one cycle: a slot is refilled
-                                            only when no coordinate can still read it (the testbench
-                                            asserts this on every bank)
-statistics write and filter read            the statistics memory takes the write first and the
-                                            filter waits a cycle
-weight read-modify-write of two blocks      done one after the other, each reading the word that the
-in one word                                 previous wrote
-filter finishes row ``r + 1`` while blend    the filter holds the new row until blend has taken row
-still mixes row ``r``                       ``r``'s last pixel
-delay FIFO full                             ``sv_ready`` falls and warp issue waits
-==========================================  ==========================================================
++-------------------------------------------+----------------------------------------------------------+
+| case                                      | outcome                                                  |
++===========================================+==========================================================+
+| bank read and ring refill                 | never at one address in one cycle: a slot is refilled    |
+|                                           | only when no coordinate can still read it (the testbench |
+|                                           | asserts this on every bank)                              |
++-------------------------------------------+----------------------------------------------------------+
+| statistics write and filter read          | the statistics memory takes the write first and the      |
+|                                           | filter waits a cycle                                     |
++-------------------------------------------+----------------------------------------------------------+
+| weight read-modify-write of two blocks    | done one after the other, each reading the word that the |
+| in one word                               | previous wrote                                           |
++-------------------------------------------+----------------------------------------------------------+
+| filter finishes row ``r + 1`` while blend | the filter holds the new row until blend has taken row   |
+| still mixes row ``r``                     | ``r``'s last pixel                                       |
++-------------------------------------------+----------------------------------------------------------+
+| delay FIFO full                           | ``sv_ready`` falls and warp issue waits                  |
++-------------------------------------------+----------------------------------------------------------+
 
 AHB-Lite slave
 ==============
@@ -234,27 +238,30 @@ low, as it must for the reset's minimum of 8 cycles: both stages then follow
 the core through the reset. ``hresetn`` still clears the W1C bits,
 ``OUTPUT_HELD``, and ``COPY_PENDING`` with the request.
 
-==================================================  ====================================================
-event                                               ``STATUS`` reads bits 0, 1 and 5 as
-==================================================  ====================================================
-``hresetn`` alone, for at least 8 ``hclk`` cycles   the core's levels, with the lag above, in every read,
-with ``hclk`` running, rising before ``hclk`` edge  the one whose address phase ends on E1 included.
-E1                                                  For example, in the middle of a run with valid
-                                                    weights, 0x00000022 (``BUSY``, ``WEIGHTS_VALID``)
-                                                    from E1 on
-the same in release 2.1 and earlier                 ``CORE_RESET`` 1, ``BUSY`` 0 and ``WEIGHTS_VALID`` 0
-                                                    (0x00000001) in the reads that end on E1 and E2,
-                                                    the core's levels from E3
-``rst_n`` alone                                     ``CORE_RESET`` 1 and ``WEIGHTS_VALID`` 0 with the
-                                                    lag above. ``BUSY`` is 0 with the same lag, unless
-                                                    a committed set is still pending: ``COPY_PENDING``
-                                                    and ``BUSY`` then stay 1 until the core takes it
-both resets                                         the core's levels with the lag above: ``CORE_RESET``
-                                                    1 while the core's synchronized reset is asserted.
-                                                    Released on one ``hclk`` edge, the first read shows
-                                                    0x00000001; with ``rst_n`` released well before
-                                                    ``hresetn``, the core may already be out of reset
-==================================================  ====================================================
++----------------------------------------------------+-------------------------------------------------------+
+| event                                              | ``STATUS`` reads bits 0, 1 and 5 as                   |
++====================================================+=======================================================+
+| ``hresetn`` alone, for at least 8 ``hclk`` cycles  | the core's levels, with the lag above, in every read, |
+| with ``hclk`` running, rising before ``hclk`` edge | the one whose address phase ends on E1 included.      |
+| E1                                                 | For example, in the middle of a run with valid        |
+|                                                    | weights, 0x00000022 (``BUSY``, ``WEIGHTS_VALID``)     |
+|                                                    | from E1 on                                            |
++----------------------------------------------------+-------------------------------------------------------+
+| the same in release 2.1 and earlier                | ``CORE_RESET`` 1, ``BUSY`` 0 and ``WEIGHTS_VALID`` 0  |
+|                                                    | (0x00000001) in the reads that end on E1 and E2,      |
+|                                                    | the core's levels from E3                             |
++----------------------------------------------------+-------------------------------------------------------+
+| ``rst_n`` alone                                    | ``CORE_RESET`` 1 and ``WEIGHTS_VALID`` 0 with the     |
+|                                                    | lag above. ``BUSY`` is 0 with the same lag, unless    |
+|                                                    | a committed set is still pending: ``COPY_PENDING``    |
+|                                                    | and ``BUSY`` then stay 1 until the core takes it      |
++----------------------------------------------------+-------------------------------------------------------+
+| both resets                                        | the core's levels with the lag above: ``CORE_RESET``  |
+|                                                    | 1 while the core's synchronized reset is asserted.    |
+|                                                    | Released on one ``hclk`` edge, the first read shows   |
+|                                                    | 0x00000001; with ``rst_n`` released well before       |
+|                                                    | ``hresetn``, the core may already be out of reset     |
++----------------------------------------------------+-------------------------------------------------------+
 
 Output held (from release 2.1)
 ------------------------------
@@ -297,19 +304,22 @@ follows:
 A hold during the new set's frames sets the bit again, which is the result
 of those frames.
 
-==================================================  ====================================================
-event                                               ``STATUS`` reads bit 7 as
-==================================================  ====================================================
-``held`` rises at a ``clk`` edge                    1 in every read whose address phase ends on the
-                                                    fourth ``hclk`` edge after it or later, and
-                                                    already on the third when the first stage takes
-                                                    ``held`` at the first edge
-``hresetn`` rises before ``hclk`` edge E1 while      0 in reads whose address phase ends on E1 and E2,
-``held`` is 1                                       1 from the read that ends on E3
-``hresetn`` rises while ``held`` is 0               0 until ``held`` rises
-``rst_n`` alone                                     unchanged. ``held`` clears, so the next write of
-                                                    bit 7 sticks
-==================================================  ====================================================
++-------------------------------------------------+---------------------------------------------------+
+| event                                           | ``STATUS`` reads bit 7 as                         |
++=================================================+===================================================+
+| ``held`` rises at a ``clk`` edge                | 1 in every read whose address phase ends on the   |
+|                                                 | fourth ``hclk`` edge after it or later, and       |
+|                                                 | already on the third when the first stage takes   |
+|                                                 | ``held`` at the first edge                        |
++-------------------------------------------------+---------------------------------------------------+
+| ``hresetn`` rises before ``hclk`` edge E1 while | 0 in reads whose address phase ends on E1 and E2, |
+| ``held`` is 1                                   | 1 from the read that ends on E3                   |
++-------------------------------------------------+---------------------------------------------------+
+| ``hresetn`` rises while ``held`` is 0           | 0 until ``held`` rises                            |
++-------------------------------------------------+---------------------------------------------------+
+| ``rst_n`` alone                                 | unchanged. ``held`` clears, so the next write of  |
+|                                                 | bit 7 sticks                                      |
++-------------------------------------------------+---------------------------------------------------+
 
 As for the other W1C bits, a read is taken from the value at the end of its
 address phase, so a read right after the clearing write returns 0.
@@ -329,69 +339,92 @@ release 1.1 bit 6 reads 0.
 Requests that meet
 ==================
 
-=============================================  ==========================================================
-case                                           outcome
-=============================================  ==========================================================
-AHB write to a live register during a copy     the write reaches the live register only. The holding
-                                               set keeps the copied values, and the core gets them.
-commit while a frame runs                      the set is copied at once and taken by the core when
-                                               the running frame is done. It replaces the frames left
-                                               of the old set. ``COPY_PENDING`` stays set until then.
-                                               A request that reaches the core's synchronizer by the
-                                               ``clk`` edge that accepts the frame's last pixel is
-                                               taken at that frame's end. A later one waits for the
-                                               end of the old set's next frame, if it has one.
-commit while ``COPY_PENDING``                  refused: sets only ``COMMIT_LOST``, whatever the frame
-                                               size
-commit of an oversized frame                   refused, ``SIZE_ERROR`` set, no frame started
-write and commit in consecutive transfers      the commit copies the value just written
-erroneous transfer in the second cycle of an   taken, and its own response follows at once.
-ERROR response                                 ``BUS_ERROR`` stays set.
-W1C of ``BUS_ERROR`` in a write's data phase,  ``BUS_ERROR`` stays set. The new ERROR sets it at the
-next address phase erroneous                   edge where the write would clear it, and the set wins.
-erroneous write to ``STATUS`` with bit 6 set   ERROR response, ``BUS_ERROR`` stays set (for example a
-                                               byte write at 0x004 or a word write at 0x006)
-``hresetn`` during a copy                      the copy is dropped. The core keeps its shadow set or
-                                               has already taken the whole new one.
-``hresetn`` low at the end of an erroneous     the transfer is not taken and no response follows
-address phase
-``hresetn`` in the first or second cycle of    the response ends at once and ``BUS_ERROR`` is
-an ERROR response                              cleared
-read of ``ID`` in the first cycle of an ERROR  not taken, because ``hready`` is low. Held into the
-response (from release 1.4)                    second cycle, it is taken there as in the next row
-read of ``ID`` in the second cycle of an       taken: OKAY with the ``ID`` word after the response.
-ERROR response (from release 1.4)              ``BUS_ERROR`` stays set
-write to ``ID`` in the second cycle of an      taken, and its own ERROR response follows at once.
-ERROR response (from release 1.4)              ``BUS_ERROR`` stays set
-W1C of ``BUS_ERROR`` in a write's data phase,  ``BUS_ERROR`` is cleared, and the read returns the
-next address phase a read of ``ID`` (from      ``ID`` word with OKAY
-release 1.4)
-read of ``ID`` in the first cycle after        taken: OKAY with the ``ID`` word. ``hresetn`` alone,
-``hresetn`` rises (from release 1.4)           without ``rst_n``, leaves ``ID`` as it is
-read of ``STATUS`` in the first cycle after    taken: OKAY with ``CORE_RESET``, ``BUSY`` and
-``hresetn`` rises, ``rst_n`` high (from        ``WEIGHTS_VALID`` as the core has them, lagged as
-release 2.2)                                   always; the W1C bits and ``OUTPUT_HELD`` read 0
-W1C of ``OUTPUT_HELD`` while the synchronized  ``OUTPUT_HELD`` stays set. The set wins, as for
-``held`` is 1 (from release 2.1)               ``BUS_ERROR``
-W1C of ``OUTPUT_HELD`` after the take that     ``OUTPUT_HELD`` is cleared, and a read in the next
-cleared ``held`` (from release 2.1)            address phase returns bit 7 as 0
-take of a set and a held pixel (from release   never meet: a set is taken only between frames, when
-2.1)                                           ``out_valid`` is 0
-``rst_n`` with a set pending or being taken    ``COPY_PENDING``, read while ``rst_n`` is low and once it
-                                               has been low for four ``hclk`` cycles, gives the outcome.
-                                               If it is 1, the core takes the whole set after its reset
-                                               ends, also a set that it took just before ``rst_n``
-                                               fell. If it is 0, the set was cleared with the shadow
-                                               registers, as after any ``rst_n``, and the host commits
-                                               again once ``BUSY`` reads 0. A set committed later in
-                                               the reset is taken after it ends
-first transfer after ``hresetn`` rises         taken normally, also after a reset that ended an ERROR
-                                               response
-first transfer after ``rst_n`` rises           AHB is unaffected. The core takes a pending set on the
-                                               fifth ``clk`` edge after the release at the earliest.
-SV pixel or response beat in the first cycle   not taken: ``sv_ready`` and ``fetch_rsp_ready`` are low
-after ``rst_n`` rises                          at the first three ``clk`` edges after ``rst_n`` rises
-=============================================  ==========================================================
++-----------------------------------------------+-----------------------------------------------------------+
+| case                                          | outcome                                                   |
++===============================================+===========================================================+
+| AHB write to a live register during a copy    | the write reaches the live register only. The holding     |
+|                                               | set keeps the copied values, and the core gets them.      |
++-----------------------------------------------+-----------------------------------------------------------+
+| commit while a frame runs                     | the set is copied at once and taken by the core when      |
+|                                               | the running frame is done. It replaces the frames left    |
+|                                               | of the old set. ``COPY_PENDING`` stays set until then.    |
+|                                               | A request that reaches the core's synchronizer by the     |
+|                                               | ``clk`` edge that accepts the frame's last pixel is       |
+|                                               | taken at that frame's end. A later one waits for the      |
+|                                               | end of the old set's next frame, if it has one.           |
++-----------------------------------------------+-----------------------------------------------------------+
+| commit while ``COPY_PENDING``                 | refused: sets only ``COMMIT_LOST``, whatever the frame    |
+|                                               | size                                                      |
++-----------------------------------------------+-----------------------------------------------------------+
+| commit of an oversized frame                  | refused, ``SIZE_ERROR`` set, no frame started             |
++-----------------------------------------------+-----------------------------------------------------------+
+| write and commit in consecutive transfers     | the commit copies the value just written                  |
++-----------------------------------------------+-----------------------------------------------------------+
+| erroneous transfer in the second cycle of an  | taken, and its own response follows at once.              |
+| ERROR response                                | ``BUS_ERROR`` stays set.                                  |
++-----------------------------------------------+-----------------------------------------------------------+
+| W1C of ``BUS_ERROR`` in a write's data phase, | ``BUS_ERROR`` stays set. The new ERROR sets it at the     |
+| next address phase erroneous                  | edge where the write would clear it, and the set wins.    |
++-----------------------------------------------+-----------------------------------------------------------+
+| erroneous write to ``STATUS`` with bit 6 set  | ERROR response, ``BUS_ERROR`` stays set (for example a    |
+|                                               | byte write at 0x004 or a word write at 0x006)             |
++-----------------------------------------------+-----------------------------------------------------------+
+| ``hresetn`` during a copy                     | the copy is dropped. The core keeps its shadow set or     |
+|                                               | has already taken the whole new one.                      |
++-----------------------------------------------+-----------------------------------------------------------+
+| ``hresetn`` low at the end of an erroneous    | the transfer is not taken and no response follows         |
+| address phase                                 |                                                           |
++-----------------------------------------------+-----------------------------------------------------------+
+| ``hresetn`` in the first or second cycle of   | the response ends at once and ``BUS_ERROR`` is            |
+| an ERROR response                             | cleared                                                   |
++-----------------------------------------------+-----------------------------------------------------------+
+| read of ``ID`` in the first cycle of an ERROR | not taken, because ``hready`` is low. Held into the       |
+| response (from release 1.4)                   | second cycle, it is taken there as in the next row        |
++-----------------------------------------------+-----------------------------------------------------------+
+| read of ``ID`` in the second cycle of an      | taken: OKAY with the ``ID`` word after the response.      |
+| ERROR response (from release 1.4)             | ``BUS_ERROR`` stays set                                   |
++-----------------------------------------------+-----------------------------------------------------------+
+| write to ``ID`` in the second cycle of an     | taken, and its own ERROR response follows at once.        |
+| ERROR response (from release 1.4)             | ``BUS_ERROR`` stays set                                   |
++-----------------------------------------------+-----------------------------------------------------------+
+| W1C of ``BUS_ERROR`` in a write's data phase, | ``BUS_ERROR`` is cleared, and the read returns the        |
+| next address phase a read of ``ID`` (from     | ``ID`` word with OKAY                                     |
+| release 1.4)                                  |                                                           |
++-----------------------------------------------+-----------------------------------------------------------+
+| read of ``ID`` in the first cycle after       | taken: OKAY with the ``ID`` word. ``hresetn`` alone,      |
+| ``hresetn`` rises (from release 1.4)          | without ``rst_n``, leaves ``ID`` as it is                 |
++-----------------------------------------------+-----------------------------------------------------------+
+| read of ``STATUS`` in the first cycle after   | taken: OKAY with ``CORE_RESET``, ``BUSY`` and             |
+| ``hresetn`` rises, ``rst_n`` high (from       | ``WEIGHTS_VALID`` as the core has them, lagged as         |
+| release 2.2)                                  | always; the W1C bits and ``OUTPUT_HELD`` read 0           |
++-----------------------------------------------+-----------------------------------------------------------+
+| W1C of ``OUTPUT_HELD`` while the synchronized | ``OUTPUT_HELD`` stays set. The set wins, as for           |
+| ``held`` is 1 (from release 2.1)              | ``BUS_ERROR``                                             |
++-----------------------------------------------+-----------------------------------------------------------+
+| W1C of ``OUTPUT_HELD`` after the take that    | ``OUTPUT_HELD`` is cleared, and a read in the next        |
+| cleared ``held`` (from release 2.1)           | address phase returns bit 7 as 0                          |
++-----------------------------------------------+-----------------------------------------------------------+
+| take of a set and a held pixel (from release  | never meet: a set is taken only between frames, when      |
+| 2.1)                                          | ``out_valid`` is 0                                        |
++-----------------------------------------------+-----------------------------------------------------------+
+| ``rst_n`` with a set pending or being taken   | ``COPY_PENDING``, read while ``rst_n`` is low and once it |
+|                                               | has been low for four ``hclk`` cycles, gives the outcome. |
+|                                               | If it is 1, the core takes the whole set after its reset  |
+|                                               | ends, also a set that it took just before ``rst_n``       |
+|                                               | fell. If it is 0, the set was cleared with the shadow     |
+|                                               | registers, as after any ``rst_n``, and the host commits   |
+|                                               | again once ``BUSY`` reads 0. A set committed later in     |
+|                                               | the reset is taken after it ends                          |
++-----------------------------------------------+-----------------------------------------------------------+
+| first transfer after ``hresetn`` rises        | taken normally, also after a reset that ended an ERROR    |
+|                                               | response                                                  |
++-----------------------------------------------+-----------------------------------------------------------+
+| first transfer after ``rst_n`` rises          | AHB is unaffected. The core takes a pending set on the    |
+|                                               | fifth ``clk`` edge after the release at the earliest.     |
++-----------------------------------------------+-----------------------------------------------------------+
+| SV pixel or response beat in the first cycle  | not taken: ``sv_ready`` and ``fetch_rsp_ready`` are low   |
+| after ``rst_n`` rises                         | at the first three ``clk`` edges after ``rst_n`` rises    |
++-----------------------------------------------+-----------------------------------------------------------+
 
 The rows on ERROR responses and ``BUS_ERROR`` hold from release 1.2, those
 on ``ID`` from release 1.4, those on ``OUTPUT_HELD`` from release 2.1, and

@@ -393,20 +393,22 @@ synchronizer in the core clock domain. ``test_mode`` bypasses the synchronizer.
 ``hresetn`` is used as the fabric delivers it, released on an ``hclk`` edge, so
 an AHB transfer in the first cycle after its release is taken (finding DR-6).
 
-===============  ============================================================
-reset            effect
-===============  ============================================================
-``rst_n`` alone  The core drops its frame and idles. Its shadow set, frame
-                 count and weights-valid flag clear. The register file keeps
-                 its values and shows ``STATUS.CORE_RESET``. A set that
-                 ``COPY_PENDING`` still shows once ``rst_n`` has been low
-                 for four ``hclk`` cycles, or that is committed later in
-                 the reset, is taken after the release. Any other set is
-                 cleared with the shadow registers.
-``hresetn``      The registers return to their defaults, copy-pending and the
-alone            request clear. The core finishes the frames of its shadow set.
-both             Everything idles with default registers.
-===============  ============================================================
++-----------------+----------------------------------------------------------------+
+| reset           | effect                                                         |
++=================+================================================================+
+| ``rst_n`` alone | The core drops its frame and idles. Its shadow set, frame      |
+|                 | count and weights-valid flag clear. The register file keeps    |
+|                 | its values and shows ``STATUS.CORE_RESET``. A set that         |
+|                 | ``COPY_PENDING`` still shows once ``rst_n`` has been low       |
+|                 | for four ``hclk`` cycles, or that is committed later in        |
+|                 | the reset, is taken after the release. Any other set is        |
+|                 | cleared with the shadow registers.                             |
++-----------------+----------------------------------------------------------------+
+| ``hresetn``     | The registers return to their defaults, copy-pending and the   |
+| alone           | request clear. The core finishes the frames of its shadow set. |
++-----------------+----------------------------------------------------------------+
+| both            | Everything idles with default registers.                       |
++-----------------+----------------------------------------------------------------+
 
 No port accepts a transfer while the logic behind it is in reset:
 ``fetch_rsp_ready``, ``sv_ready``, ``out_valid`` and ``fetch_req_valid`` are
@@ -1249,17 +1251,22 @@ Arrivals are in ns at slow on the flow's extraction, before the last repairs
 Targets
 -------
 
-================================================  =========================================
-figure                                            target
-================================================  =========================================
-functional flop to the nearest island with a      200 um at most, after detailed placement
-spare flop of its clock                           and on the final layout, in each domain
-other nets' Metal1, Via1, Metal2 over a spare     none
-spare flops clocked, reset and on a chain         all
-pins, pin order, outline                          release 1.4's (``[frozen]``)
-reset trees                                       fanout 8 at most, recovery and removal met
-every other figure of release 1.4                 met, and any that worsens is stated
-================================================  =========================================
++-----------------------------------------------+--------------------------------------------+
+| figure                                        | target                                     |
++===============================================+============================================+
+| functional flop to the nearest island with a  | 200 um at most, after detailed placement   |
+| spare flop of its clock                       | and on the final layout, in each domain    |
++-----------------------------------------------+--------------------------------------------+
+| other nets' Metal1, Via1, Metal2 over a spare | none                                       |
++-----------------------------------------------+--------------------------------------------+
+| spare flops clocked, reset and on a chain     | all                                        |
++-----------------------------------------------+--------------------------------------------+
+| pins, pin order, outline                      | release 1.4's (``[frozen]``)               |
++-----------------------------------------------+--------------------------------------------+
+| reset trees                                   | fanout 8 at most, recovery and removal met |
++-----------------------------------------------+--------------------------------------------+
+| every other figure of release 1.4             | met, and any that worsens is stated        |
++-----------------------------------------------+--------------------------------------------+
 
 Building it
 -----------
@@ -1393,16 +1400,20 @@ The patch
 The new paths at the slow corner, on wires estimated from the placement
 before any routing (``make eco4-estimate``):
 
-=========================================  ===========  ===========
-path                                       120 MHz      133 MHz
-=========================================  ===========  ===========
-clear, ``frame_running`` to ``held``       +3.381 ns    +2.548 ns
-set, ``out_ready`` to ``held``             +3.391 ns    +2.558 ns
-crossing, ``held`` to the first stage,     +5.723 ns    +4.890 ns
-maximum delay of one ``clk`` period
-read data bit 7, ``haddr`` to ``hrdata``   +3.132 ns    +3.132 ns
-read data bit 0                            +3.106 ns    +3.106 ns
-=========================================  ===========  ===========
++------------------------------------------+-----------+-----------+
+| path                                     | 120 MHz   | 133 MHz   |
++==========================================+===========+===========+
+| clear, ``frame_running`` to ``held``     | +3.381 ns | +2.548 ns |
++------------------------------------------+-----------+-----------+
+| set, ``out_ready`` to ``held``           | +3.391 ns | +2.558 ns |
++------------------------------------------+-----------+-----------+
+| crossing, ``held`` to the first stage,   | +5.723 ns | +4.890 ns |
+| maximum delay of one ``clk`` period      |           |           |
++------------------------------------------+-----------+-----------+
+| read data bit 7, ``haddr`` to ``hrdata`` | +3.132 ns | +3.132 ns |
++------------------------------------------+-----------+-----------+
+| read data bit 0                          | +3.106 ns | +3.106 ns |
++------------------------------------------+-----------+-----------+
 
 The crossing takes 2.232 ns against the SDC's maximum delay of one core
 period.

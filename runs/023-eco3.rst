@@ -60,15 +60,17 @@ The ECO
 routing attempts were made, judged by the island check and the mask
 comparison:
 
-========================================================  =============================  ==========
-attempt                                                   unused spares under new wires  masks
-========================================================  =============================  ==========
-all 45 nets in one pass, Metal1 to Metal5                 9                              9
-one pass, Metal2 barred over every unused spare whose     2                              9
-pins no named net reaches
-two passes: the patch's nets with every unused spare      0                              9
-barred, then the tie nets; Metal1 to Metal3 only
-========================================================  =============================  ==========
++-------------------------------------------------------+-------------------------------+-------+
+| attempt                                               | unused spares under new wires | masks |
++=======================================================+===============================+=======+
+| all 45 nets in one pass, Metal1 to Metal5             | 9                             | 9     |
++-------------------------------------------------------+-------------------------------+-------+
+| one pass, Metal2 barred over every unused spare whose | 2                             | 9     |
+| pins no named net reaches                             |                               |       |
++-------------------------------------------------------+-------------------------------+-------+
+| two passes: the patch's nets with every unused spare  | 0                             | 9     |
+| barred, then the tie nets; Metal1 to Metal3 only      |                               |       |
++-------------------------------------------------------+-------------------------------+-------+
 
 In the second attempt the two spares left were on tie nets that the change
 routes again, so they could not be barred in a single pass. The blockages

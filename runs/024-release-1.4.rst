@@ -61,34 +61,55 @@ Before and after
 Release 1.3 is run 022. Both columns are sign-off's figures, or the own
 checks' where a row says so.
 
-=========================================  ========================  ========================
-figure                                     release 1.3 (run 022)     release 1.4 (run 024)
-=========================================  ========================  ========================
-spare cells used                           --                        15, on 10 islands
-cells added, removed, moved, resized       1,430, 0, 0, 0            0, 0, 0, 0
-nets routed again                          325 tie nets              44 (target 45)
-masks to be made again                     --                        9: Metal1 to Metal5, Via1
-                                                                     to Via4; no base layer
-clk / hclk nets changed                    0 of 1,323 / 0 of 163     0 of 1,323 / 0 of 163
-clk insertion and skew, slow (own check)   1.343 to 1.871, 0.528     the same
-hclk insertion and skew, slow (own check)  0.923 to 1.011, 0.088     0.923 to 1.012, 0.088
-hclk mean arrival, slow (sign-off)         1.0123 ns                 1.0131 ns
-setup, func, slow / fast, 120 MHz          +1.0124 / +2.96119 ns     +1.0124 / +2.96117 ns
-setup, func, slow / fast, 133 MHz          +0.1794 / +2.15127 ns     +0.1794 / +2.15125 ns
-hold, func, slow / fast, both grades       +0.2108 / +0.060854 ns    +0.2108 / +0.060846 ns
-setup / hold, shift, slow / fast           +15.8416 / +0.060853 ns   +15.8412 / +0.060845 ns
-AHB read data, func, slow / typ / fast     +2.934 / +5.307 / +6.627  +1.275 / +4.483 / +6.190
-(both grades)                              (``hrdata[28]``)          (``hrdata[22]``)
-AHB read data, shift, slow / fast          +17.784 / +21.477 ns      +16.125 / +21.040 ns
-power, workload, typical, 120 / 133 MHz    63.652 / 70.686 mW        63.654 / 70.687 mW
-power, bound, fast, 120 / 133 MHz          253.3 / 281.1 mW          253.4 / 281.2 mW
-static IR drop, worst rail, 120 / 133      0.118% / 0.131%           the same
-EM, grid under the bound, 120 / 133 MHz    1.23 / 1.11               the same
-EM, grid with the workload, 120 / 133      2.05 / 1.85               the same
-EM, clock nets, 120 / 133 MHz              2.19 / 1.97               the same
-utilization, routed                        55.76%                    the same
-wire length                                2.792 m                   2.801 m
-=========================================  ========================  ========================
++-------------------------------------------+--------------------------+---------------------------+
+| figure                                    | release 1.3 (run 022)    | release 1.4 (run 024)     |
++===========================================+==========================+===========================+
+| spare cells used                          | --                       | 15, on 10 islands         |
++-------------------------------------------+--------------------------+---------------------------+
+| cells added, removed, moved, resized      | 1,430, 0, 0, 0           | 0, 0, 0, 0                |
++-------------------------------------------+--------------------------+---------------------------+
+| nets routed again                         | 325 tie nets             | 44 (target 45)            |
++-------------------------------------------+--------------------------+---------------------------+
+| masks to be made again                    | --                       | 9: Metal1 to Metal5, Via1 |
+|                                           |                          | to Via4; no base layer    |
++-------------------------------------------+--------------------------+---------------------------+
+| clk / hclk nets changed                   | 0 of 1,323 / 0 of 163    | 0 of 1,323 / 0 of 163     |
++-------------------------------------------+--------------------------+---------------------------+
+| clk insertion and skew, slow (own check)  | 1.343 to 1.871, 0.528    | the same                  |
++-------------------------------------------+--------------------------+---------------------------+
+| hclk insertion and skew, slow (own check) | 0.923 to 1.011, 0.088    | 0.923 to 1.012, 0.088     |
++-------------------------------------------+--------------------------+---------------------------+
+| hclk mean arrival, slow (sign-off)        | 1.0123 ns                | 1.0131 ns                 |
++-------------------------------------------+--------------------------+---------------------------+
+| setup, func, slow / fast, 120 MHz         | +1.0124 / +2.96119 ns    | +1.0124 / +2.96117 ns     |
++-------------------------------------------+--------------------------+---------------------------+
+| setup, func, slow / fast, 133 MHz         | +0.1794 / +2.15127 ns    | +0.1794 / +2.15125 ns     |
++-------------------------------------------+--------------------------+---------------------------+
+| hold, func, slow / fast, both grades      | +0.2108 / +0.060854 ns   | +0.2108 / +0.060846 ns    |
++-------------------------------------------+--------------------------+---------------------------+
+| setup / hold, shift, slow / fast          | +15.8416 / +0.060853 ns  | +15.8412 / +0.060845 ns   |
++-------------------------------------------+--------------------------+---------------------------+
+| AHB read data, func, slow / typ / fast    | +2.934 / +5.307 / +6.627 | +1.275 / +4.483 / +6.190  |
++-------------------------------------------+--------------------------+---------------------------+
+| (both grades)                             | (``hrdata[28]``)         | (``hrdata[22]``)          |
+| AHB read data, shift, slow / fast         | +17.784 / +21.477 ns     | +16.125 / +21.040 ns      |
++-------------------------------------------+--------------------------+---------------------------+
+| power, workload, typical, 120 / 133 MHz   | 63.652 / 70.686 mW       | 63.654 / 70.687 mW        |
++-------------------------------------------+--------------------------+---------------------------+
+| power, bound, fast, 120 / 133 MHz         | 253.3 / 281.1 mW         | 253.4 / 281.2 mW          |
++-------------------------------------------+--------------------------+---------------------------+
+| static IR drop, worst rail, 120 / 133     | 0.118% / 0.131%          | the same                  |
++-------------------------------------------+--------------------------+---------------------------+
+| EM, grid under the bound, 120 / 133 MHz   | 1.23 / 1.11              | the same                  |
++-------------------------------------------+--------------------------+---------------------------+
+| EM, grid with the workload, 120 / 133     | 2.05 / 1.85              | the same                  |
++-------------------------------------------+--------------------------+---------------------------+
+| EM, clock nets, 120 / 133 MHz             | 2.19 / 1.97              | the same                  |
++-------------------------------------------+--------------------------+---------------------------+
+| utilization, routed                       | 55.76%                   | the same                  |
++-------------------------------------------+--------------------------+---------------------------+
+| wire length                               | 2.792 m                  | 2.801 m                   |
++-------------------------------------------+--------------------------+---------------------------+
 
 Every figure that worsens is in the table. The AHB read data path pays for
 the far ``or2`` spares: ``hrdata[22]``'s D net runs 560 um from its

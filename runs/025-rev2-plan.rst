@@ -41,20 +41,27 @@ After the flow's own detailed placement the farthest flops are at 192.9 um
 (``clk``) and 181.3 um (``hclk``), and on the final layout the island check
 measures 192.9 um and 183.2 um.
 
-==================================  ===========  ============================
-figure                              release 2.0  release 1.3 and 1.4
-==================================  ===========  ============================
-islands                             82           65
-spare cells, tie cells              1,484, 358   1,105, 325
-area of the islands                 26,178 um2   20,403 um2
-spare flops, on ``clk``/``hclk``    154 / 10     130, 15 of them usable
-``and2``, ``or2``, ``a21oi`` in     40 each      7 each
-the ``hclk`` islands
-islands in the north channel        19           none between x 1545 and
-                                                 1910 um
-farthest ``clk`` flop               192.9 um     288.1 um (any island)
-farthest ``hclk`` flop              183.2 um     not measured by domain
-==================================  ===========  ============================
++----------------------------------+-------------+-------------------------+
+| figure                           | release 2.0 | release 1.3 and 1.4     |
++==================================+=============+=========================+
+| islands                          | 82          | 65                      |
++----------------------------------+-------------+-------------------------+
+| spare cells, tie cells           | 1,484, 358  | 1,105, 325              |
++----------------------------------+-------------+-------------------------+
+| area of the islands              | 26,178 um2  | 20,403 um2              |
++----------------------------------+-------------+-------------------------+
+| spare flops, on ``clk``/``hclk`` | 154 / 10    | 130, 15 of them usable  |
++----------------------------------+-------------+-------------------------+
+| ``and2``, ``or2``, ``a21oi`` in  | 40 each     | 7 each                  |
+| the ``hclk`` islands             |             |                         |
++----------------------------------+-------------+-------------------------+
+| islands in the north channel     | 19          | none between x 1545 and |
+|                                  |             | 1910 um                 |
++----------------------------------+-------------+-------------------------+
+| farthest ``clk`` flop            | 192.9 um    | 288.1 um (any island)   |
++----------------------------------+-------------+-------------------------+
+| farthest ``hclk`` flop           | 183.2 um    | not measured by domain  |
++----------------------------------+-------------+-------------------------+
 
 Keep-outs
 =========

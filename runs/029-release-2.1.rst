@@ -86,40 +86,65 @@ violation, run 028).
 Release 2.1 against release 2.0
 ===============================
 
-=============================================  =========================  =========================
-figure                                         release 2.0 (run 027)      release 2.1 (run 029)
-=============================================  =========================  =========================
-cells added, removed, moved, resized           (new layout)               0, 0, 0, 0
-nets routed again                              (new layout)               61, target 61
-masks made again                               all                        9: Metal1 to Metal5, Via1
-                                                                          to Via4
-setup, slow, 120 / 133 MHz                     +1.006 / +0.173 ns         +1.006 / +0.173 ns
-setup, typical, 120 / 133 MHz                  +2.384 / +1.735 ns         +2.384 / +1.735 ns
-setup, fast, 120 / 133 MHz                     +2.936 / +2.186 ns         +2.936 / +2.186 ns
-hold, fast / slow, both grades                 +0.0595 / +0.275 ns        +0.0592 / +0.271 ns
-shift mode, setup slow / hold fast             +18.36 / +0.0595 ns        +18.28 / +0.0592 ns
-recovery, slow, 120 / 133 MHz                  +1.392 / +0.976 ns         +1.392 / +0.976 ns
-removal, fast / slow                           +0.195 / +0.560 ns         +0.196 / +0.558 ns
-held flag's D, setup slow, 120 / 133 MHz       (none)                     +3.539 / +2.706 ns
-(set and clear)
-crossing into the first stage, maximum delay   (none)                     +6.057 / +5.224 ns
-of one period, slow, 120 / 133 MHz
-``OUTPUT_HELD``'s D, setup / hold              (none)                     +6.893 / +0.306 ns (slow /
-                                                                          fast)
-chain 7's new links, hold at fast              (none)                     +0.171 ns at least
-AHB read data path, slow / typ / fast          +3.515 / +5.687 / +6.921   +3.425 / +5.667 / +6.898
-``clk`` insertion, latest at slow; skew        1.873 ns; 0.470 ns         1.873 ns; 0.470 ns
-``hclk`` insertion, latest at slow; skew       0.981 ns; 0.044 ns         0.987 ns; 0.047 ns
-synthesized cells of the RTL                   44,516                     44,339
-cell area; wire length                         952,373 um2; 2.849 m       952,373 um2; 2.854 m
-power, workload, typical, 120 / 133 MHz        65.74 / 72.99 mW           65.74 / 73.00 mW
-power, bound, fast, 120 / 133 MHz              255.3 / 283.3 mW           255.4 / 283.3 mW
-static IR drop, worst rail, 120 / 133 MHz      0.129% / 0.144%            0.129% / 0.144%
-EM, rails under the bound / workload           1.26 / 1.14; 1.81 / 1.63   1.26 / 1.14; 1.81 / 1.63
-EM, clock nets                                 1.93 / 1.74                1.93 / 1.74
-DRC and LVS                                    clean                      clean
-excepted endpoints                             4,016                      4,020
-=============================================  =========================  =========================
++----------------------------------------------+--------------------------+----------------------------+
+| figure                                       | release 2.0 (run 027)    | release 2.1 (run 029)      |
++==============================================+==========================+============================+
+| cells added, removed, moved, resized         | (new layout)             | 0, 0, 0, 0                 |
++----------------------------------------------+--------------------------+----------------------------+
+| nets routed again                            | (new layout)             | 61, target 61              |
++----------------------------------------------+--------------------------+----------------------------+
+| masks made again                             | all                      | 9: Metal1 to Metal5, Via1  |
+|                                              |                          | to Via4                    |
++----------------------------------------------+--------------------------+----------------------------+
+| setup, slow, 120 / 133 MHz                   | +1.006 / +0.173 ns       | +1.006 / +0.173 ns         |
++----------------------------------------------+--------------------------+----------------------------+
+| setup, typical, 120 / 133 MHz                | +2.384 / +1.735 ns       | +2.384 / +1.735 ns         |
++----------------------------------------------+--------------------------+----------------------------+
+| setup, fast, 120 / 133 MHz                   | +2.936 / +2.186 ns       | +2.936 / +2.186 ns         |
++----------------------------------------------+--------------------------+----------------------------+
+| hold, fast / slow, both grades               | +0.0595 / +0.275 ns      | +0.0592 / +0.271 ns        |
++----------------------------------------------+--------------------------+----------------------------+
+| shift mode, setup slow / hold fast           | +18.36 / +0.0595 ns      | +18.28 / +0.0592 ns        |
++----------------------------------------------+--------------------------+----------------------------+
+| recovery, slow, 120 / 133 MHz                | +1.392 / +0.976 ns       | +1.392 / +0.976 ns         |
++----------------------------------------------+--------------------------+----------------------------+
+| removal, fast / slow                         | +0.195 / +0.560 ns       | +0.196 / +0.558 ns         |
++----------------------------------------------+--------------------------+----------------------------+
+| held flag's D, setup slow, 120 / 133 MHz     | (none)                   | +3.539 / +2.706 ns         |
+| (set and clear)                              |                          |                            |
++----------------------------------------------+--------------------------+----------------------------+
+| crossing into the first stage, maximum delay | (none)                   | +6.057 / +5.224 ns         |
+| of one period, slow, 120 / 133 MHz           |                          |                            |
++----------------------------------------------+--------------------------+----------------------------+
+| ``OUTPUT_HELD``'s D, setup / hold            | (none)                   | +6.893 / +0.306 ns (slow / |
+|                                              |                          | fast)                      |
++----------------------------------------------+--------------------------+----------------------------+
+| chain 7's new links, hold at fast            | (none)                   | +0.171 ns at least         |
++----------------------------------------------+--------------------------+----------------------------+
+| AHB read data path, slow / typ / fast        | +3.515 / +5.687 / +6.921 | +3.425 / +5.667 / +6.898   |
++----------------------------------------------+--------------------------+----------------------------+
+| ``clk`` insertion, latest at slow; skew      | 1.873 ns; 0.470 ns       | 1.873 ns; 0.470 ns         |
++----------------------------------------------+--------------------------+----------------------------+
+| ``hclk`` insertion, latest at slow; skew     | 0.981 ns; 0.044 ns       | 0.987 ns; 0.047 ns         |
++----------------------------------------------+--------------------------+----------------------------+
+| synthesized cells of the RTL                 | 44,516                   | 44,339                     |
++----------------------------------------------+--------------------------+----------------------------+
+| cell area; wire length                       | 952,373 um2; 2.849 m     | 952,373 um2; 2.854 m       |
++----------------------------------------------+--------------------------+----------------------------+
+| power, workload, typical, 120 / 133 MHz      | 65.74 / 72.99 mW         | 65.74 / 73.00 mW           |
++----------------------------------------------+--------------------------+----------------------------+
+| power, bound, fast, 120 / 133 MHz            | 255.3 / 283.3 mW         | 255.4 / 283.3 mW           |
++----------------------------------------------+--------------------------+----------------------------+
+| static IR drop, worst rail, 120 / 133 MHz    | 0.129% / 0.144%          | 0.129% / 0.144%            |
++----------------------------------------------+--------------------------+----------------------------+
+| EM, rails under the bound / workload         | 1.26 / 1.14; 1.81 / 1.63 | 1.26 / 1.14; 1.81 / 1.63   |
++----------------------------------------------+--------------------------+----------------------------+
+| EM, clock nets                               | 1.93 / 1.74              | 1.93 / 1.74                |
++----------------------------------------------+--------------------------+----------------------------+
+| DRC and LVS                                  | clean                    | clean                      |
++----------------------------------------------+--------------------------+----------------------------+
+| excepted endpoints                           | 4,016                    | 4,020                      |
++----------------------------------------------+--------------------------+----------------------------+
 
 What worsened, and why:
 

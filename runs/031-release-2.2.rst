@@ -87,36 +87,58 @@ test passes).
 Release 2.2 against release 2.1
 ===============================
 
-=============================================  =========================  =========================
-figure                                         release 2.1 (run 029)      release 2.2 (run 031)
-=============================================  =========================  =========================
-``STATUS`` reads after ``hresetn`` alone,      0x00000001, 0x00000001,    0x00000022 in all four
-mid-run: E1, E2, E3, E4                        0x00000022, 0x00000022
-cells added, removed, moved, resized           0, 0, 0, 0                 0, 0, 0, 0
-nets routed again                              61, target 61              10 (9 routed, 1 removed),
-                                                                          target 10
-masks made again                               9: Metal1 to Metal5, Via1  the same
-                                               to Via4
-setup, slow, 120 / 133 MHz                     +1.006 / +0.173 ns         +1.006 / +0.173 ns
-setup, typical, 120 / 133 MHz                  +2.384 / +1.735 ns         +2.384 / +1.735 ns
-setup, fast, 120 / 133 MHz                     +2.936 / +2.186 ns         +2.936 / +2.186 ns
-hold, fast / slow, both grades                 +0.0592 / +0.271 ns        +0.0592 / +0.268 ns
-shift mode, setup slow / hold fast             +18.28 / +0.0592 ns        +18.27 / +0.0592 ns
-recovery, slow, 120 / 133 MHz                  +1.392 / +0.976 ns         +1.392 / +0.976 ns
-removal, fast                                  +0.196 ns                  +0.196 ns
-AHB read data path, slow / typ / fast          +3.425 / +5.667 / +6.898   +3.418 / +5.663 / +6.895
-``clk`` insertion, latest at slow; skew        1.873 ns; 0.470 ns         1.873 ns; 0.470 ns
-``hclk`` insertion, latest at slow; skew       0.987 ns; 0.047 ns         0.989 ns; 0.050 ns
-synthesized cells of the RTL                   44,339                     44,463
-cell area; wire length                         952,373 um2; 2.854 m       952,373 um2; 2.854 m
-power, workload, typical, 120 / 133 MHz        65.74 / 73.00 mW           65.74 / 73.00 mW
-power, bound, fast, 120 / 133 MHz              255.4 / 283.3 mW           255.4 / 283.4 mW
-static IR drop, worst rail, 120 / 133 MHz      0.129% / 0.144%            0.129% / 0.144%
-EM, rails under the bound / workload           1.26 / 1.14; 1.81 / 1.63   the same
-EM, clock nets                                 1.93 / 1.74                the same
-DRC and LVS                                    clean                      clean
-excepted endpoints                             4,020                      4,020
-=============================================  =========================  =========================
++-------------------------------------------+---------------------------+---------------------------+
+| figure                                    | release 2.1 (run 029)     | release 2.2 (run 031)     |
++===========================================+===========================+===========================+
+| ``STATUS`` reads after ``hresetn`` alone, | 0x00000001, 0x00000001,   | 0x00000022 in all four    |
+| mid-run: E1, E2, E3, E4                   | 0x00000022, 0x00000022    |                           |
++-------------------------------------------+---------------------------+---------------------------+
+| cells added, removed, moved, resized      | 0, 0, 0, 0                | 0, 0, 0, 0                |
++-------------------------------------------+---------------------------+---------------------------+
+| nets routed again                         | 61, target 61             | 10 (9 routed, 1 removed), |
+|                                           |                           | target 10                 |
++-------------------------------------------+---------------------------+---------------------------+
+| masks made again                          | 9: Metal1 to Metal5, Via1 | the same                  |
+|                                           | to Via4                   |                           |
++-------------------------------------------+---------------------------+---------------------------+
+| setup, slow, 120 / 133 MHz                | +1.006 / +0.173 ns        | +1.006 / +0.173 ns        |
++-------------------------------------------+---------------------------+---------------------------+
+| setup, typical, 120 / 133 MHz             | +2.384 / +1.735 ns        | +2.384 / +1.735 ns        |
++-------------------------------------------+---------------------------+---------------------------+
+| setup, fast, 120 / 133 MHz                | +2.936 / +2.186 ns        | +2.936 / +2.186 ns        |
++-------------------------------------------+---------------------------+---------------------------+
+| hold, fast / slow, both grades            | +0.0592 / +0.271 ns       | +0.0592 / +0.268 ns       |
++-------------------------------------------+---------------------------+---------------------------+
+| shift mode, setup slow / hold fast        | +18.28 / +0.0592 ns       | +18.27 / +0.0592 ns       |
++-------------------------------------------+---------------------------+---------------------------+
+| recovery, slow, 120 / 133 MHz             | +1.392 / +0.976 ns        | +1.392 / +0.976 ns        |
++-------------------------------------------+---------------------------+---------------------------+
+| removal, fast                             | +0.196 ns                 | +0.196 ns                 |
++-------------------------------------------+---------------------------+---------------------------+
+| AHB read data path, slow / typ / fast     | +3.425 / +5.667 / +6.898  | +3.418 / +5.663 / +6.895  |
++-------------------------------------------+---------------------------+---------------------------+
+| ``clk`` insertion, latest at slow; skew   | 1.873 ns; 0.470 ns        | 1.873 ns; 0.470 ns        |
++-------------------------------------------+---------------------------+---------------------------+
+| ``hclk`` insertion, latest at slow; skew  | 0.987 ns; 0.047 ns        | 0.989 ns; 0.050 ns        |
++-------------------------------------------+---------------------------+---------------------------+
+| synthesized cells of the RTL              | 44,339                    | 44,463                    |
++-------------------------------------------+---------------------------+---------------------------+
+| cell area; wire length                    | 952,373 um2; 2.854 m      | 952,373 um2; 2.854 m      |
++-------------------------------------------+---------------------------+---------------------------+
+| power, workload, typical, 120 / 133 MHz   | 65.74 / 73.00 mW          | 65.74 / 73.00 mW          |
++-------------------------------------------+---------------------------+---------------------------+
+| power, bound, fast, 120 / 133 MHz         | 255.4 / 283.3 mW          | 255.4 / 283.4 mW          |
++-------------------------------------------+---------------------------+---------------------------+
+| static IR drop, worst rail, 120 / 133 MHz | 0.129% / 0.144%           | 0.129% / 0.144%           |
++-------------------------------------------+---------------------------+---------------------------+
+| EM, rails under the bound / workload      | 1.26 / 1.14; 1.81 / 1.63  | the same                  |
++-------------------------------------------+---------------------------+---------------------------+
+| EM, clock nets                            | 1.93 / 1.74               | the same                  |
++-------------------------------------------+---------------------------+---------------------------+
+| DRC and LVS                               | clean                     | clean                     |
++-------------------------------------------+---------------------------+---------------------------+
+| excepted endpoints                        | 4,020                     | 4,020                     |
++-------------------------------------------+---------------------------+---------------------------+
 
 What changed, and why:
 
